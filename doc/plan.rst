@@ -1,0 +1,1056 @@
+============================
+Doradito slice specification
+============================
+
+Doradito is one slice of a 128 MB memory-side cache that lives in a DRAM die stacked on the
+compute die. The chip has 16 slices, and each one owns 8 MB of the stacked DRAM through its own
+pseudo-channel. A slice takes 64-byte line reads and line writes from the mesh, looks up the
+sector tag on die, and serves the line from the stacked DRAM. On a miss it fetches the line from
+main memory over the mesh, and when it replaces a sector it writes the victim's dirty lines back
+to main memory.
+
+The block is one flat level named ``doradito`` in ASAP7, with 21 SRAM macros and about 50,000
+standard cells. The main clock ``mclk`` runs at 900 MHz, the mesh clock ``uclk`` at 1.1 GHz and
+the register port clock ``hclk`` at 250 MHz. All three are asynchronous to each other.
+
+The ports, the register map and the outcome of every collision at the ports are specified in
+the interface specification. This document covers the inside of the slice, its clocks, resets,
+test structure and floorplan.
+
+
+Operation
+=========
+
+The cache is 8-way set associative over 512 sets. Each way holds a 2 KB sector of 32 lines, with
+one tag per sector and a valid and a dirty bit per line. A sector at (set, way) lives in one DRAM
+row, and its 32 lines are that row's 32 columns, one BL8 burst each.
+
+A read that hits a valid line queues a DRAM read. The line comes back through the DFI data path,
+is checked and corrected, lands in an outbound buffer slot and goes out as a two-beat response
+on ``mesh_rsp``. A write carries a full line. It lands in an inbound write slot in uclk, is
+looked up in mclk, marks its line valid and dirty, queues a DRAM write and is acknowledged as
+soon as it commits in P4. Writes never need a fetch, because every write covers the whole line.
+
+A read of an invalid line in a present sector takes a miss id (0 to 15) and sends a one-beat
+memory read on ``mesh_mrq``. The fill comes back on ``mesh_fill`` into the inbound fill slot that
+belongs to that miss id. The fill then passes through the tag pipeline like a lookup: it marks
+the line valid and clean and queues one command that writes the line to DRAM, copies it to an
+outbound slot and answers the original read.
+
+A request to an absent sector replaces a victim. Invalid ways are taken first, then the RRIP
+choice. If the victim has dirty lines, one of two eviction engines reads each dirty line out of
+DRAM into an outbound slot and sends it as a two-beat write-back. The victim's tag is written
+invalid when the eviction starts, and every request to the set waits until the last dirty line
+has been read out. The waiting request then finds an invalid way and allocates it. A victim
+without dirty lines is overwritten at once.
+
+Some examples with the default timing:
+
+* A read of line 5 of sector 0x1234 in set 17 that is present in way 3 reads DRAM bank 1, row
+  {3, 1} = 0x61, column 5.
+* A stream of row-hit reads across banks issues one RD every two mclk cycles, which is one line
+  per two cycles on the data bus (28.8 GB/s).
+* A write to line 9 of an absent sector whose victim has 20 dirty lines waits until those 20
+  lines have been read out of DRAM into outbound slots, then allocates the way and commits.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``doradito``
+     - all
+     - Top level. Clock controllers, hclk mux, reset synchronizers, the eight header and slot
+       FIFOs, the eight line-data register files, the ready and fill-mask synchronizers.
+   * - ``dllc_mesh_port``
+     - uclk
+     - The four mesh links with their boundary flops, input FIFOs, credit counters and message
+       framing. Write-slot free list, write side of the inbound buffers, read side of the
+       outbound buffers, outstanding-read set and pending-fill mask. Strict priority of
+       write-backs over memory reads on ``mesh_mrq``.
+   * - ``dllc_tag_pipe``
+     - mclk
+     - P0 to P4. Arbitration, the tag, state and RRIP arrays, the pending-update table, the
+       replay queue, SEC-DED check and correction of the tag entries, eight comparators, way
+       select, RRIP victim choice, the initial sweep. It contains the miss tracking
+       (``dllc_miss_track``): 16 miss entries, two eviction engines, the outbound-slot and
+       miss-id free lists, and the admission counts for the command queue and write acks.
+   * - ``dllc_bank_sched``
+     - mclk
+     - Command queue of ``CMD_QUEUE_DEPTH`` entries (default 32, accepted 24 to 48) with an age
+       matrix, 16 bank state machines and timers, channel timers, refresh, the initial wait and
+       PREA, the probe of queued ways. S0 and S1.
+   * - ``dllc_dfi_path``
+     - mclk
+     - Write data from the inbound buffers with SEC-DED encode per 64 bits and error injection.
+       Read data with correction per 64 bits into the outbound buffers, read return order,
+       poison, fill copies, error events. Pushes response and write-back headers.
+   * - ``dllc_ahb_regs``
+     - hclk
+     - AHB-Lite slave, the registers, error counters, interrupt. The configuration copy to mclk
+       and the error-event transfer from mclk.
+   * - ``dllc_occ``
+     - mclk, uclk
+     - One on-chip clock controller at each fast clock root.
+   * - wrappers
+     -
+     - ``dllc_sram_256x128``, ``dllc_rf_64x64``, ``dllc_rf_128x64``, ``dllc_clock_gate``
+       (ICGx1), ``dllc_clock_mux``, ``dllc_sync`` (two flops), ``dllc_reset_sync``,
+       ``dllc_async_fifo`` (Gray pointers).
+
+``CMD_QUEUE_DEPTH`` is the sizing parameter. The first estimate by unit is mesh port 8,000
+cells, tag pipeline 10,000, miss tracking 5,000, scheduler 15,000 at depth 32 (about 350 cells
+an entry), DFI path 7,000, register port 3,000 and clocking 300, with hold buffers at the macro
+inputs on top. After the first synthesis the depth is set within 24 to 48 to come nearest
+50,000 cells, and the outline is then fixed from the synthesized area.
+
+
+Tag pipeline and scheduler
+==========================
+
+Cycle table
+-----------
+
+The tag pipeline takes one lookup or one update per mclk cycle. The table follows one request
+without contention, from its P0 slot to its first DRAM command at the PHY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - P0 arbitrate
+     - Pick one operation (see below) and check admission. Drive the address and enables of two
+       tag macros, four state macros and the RRIP register file.
+   * - 1
+     - P1 read
+     - Macros and register file read. Data registered next to each macro.
+   * - 2
+     - P2 check
+     - SEC-DED syndrome of each of the eight way entries. Tag compare on the raw bits. The
+       newest pending row of the set replaces the macro data. Line select of the valid and dirty
+       bits at the state macros.
+   * - 3
+     - P3 decide
+     - Hit or miss, hazard match against miss entries, eviction engines and the replay queue,
+       victim choice and new RRPV, resource checks (outbound slot, miss id), command formed.
+       A request that must wait is squashed here.
+   * - 4
+     - P4 commit
+     - Command inserted into the queue with its eligibility computed alongside. Tag, state and
+       RRIP updates posted. Write ack, memory read or replay pushed.
+   * - 5
+     - S0 pick
+     - Scheduler picks the command and updates the bank and channel timers in the same cycle.
+   * - 6
+     - S1 issue
+     - Command in the DFI output register, at the PHY.
+
+Tag check to command is six cycles without contention, against a limit of eight. An
+assertion in the RTL counts from P0 to the DFI command of an uncontended request. The DFI data
+follows the column command by ``t_wl`` or ``t_rl`` as given in the interface specification.
+
+Arbitration at P0
+-----------------
+
+P0 picks, in this order:
+
+#. the initial sweep, which owns P0 until all 512 sets are written;
+#. a tag repair (a corrected entry, or an uncorrectable entry written invalid);
+#. a pending update, when the table holds two or more waiting entries or the oldest has waited
+   four cycles;
+#. a fill notice from ``filln``;
+#. a replay;
+#. a new request from ``reqh``;
+#. any other pending update.
+
+Updates that wait a little merge with later updates to the same row, which is what keeps a
+sequential write stream at the DRAM rate. A fill notice behaves like a lookup of its set. A new
+request or replay is admitted only when the command queue, the write-ack FIFO (``ackh_free``),
+the replay queue and the pending-update table each have room for the worst case of every
+operation already in P1 to P4 plus this one. The eviction engines reserve their queue entries in
+the same count. Requests therefore never need to be dropped after P0.
+
+Pending-update table
+--------------------
+
+Every tag or state row update is held in a four-entry pending-update table from P3 until its
+macro write, including the wait for a P0 slot. An entry holds the set, the array (tag or
+state), the macro group and the whole new row. A lookup in P2 takes the newest pending row of
+its set and array in place of what the macro returned.
+
+An entry stays visible to P2 through the cycle after its own P0 slot. A lookup that read the
+macro in the same cycle as the write therefore still sees the new row. Updates to one row merge
+into the entry while it waits. Once the entry has taken its P0 slot, a later update to the same
+row opens a new entry, because merging into a row that is already being written would lose it.
+
+RRIP updates do not go through the table. A lookup can miss an RRIP write of the last three
+cycles and then picks its victim from slightly older replacement state. This is harmless,
+because the rules that make a way eligible as a victim do not depend on RRIP.
+
+Replay
+------
+
+A request squashed in P3 goes into an eight-entry replay queue with the reason it waits:
+
+* its line has a miss outstanding (until the fill notice has passed P4);
+* its set is under eviction (until every dirty line has been read out);
+* an older request to the same line is waiting in the replay queue or is being squashed ahead of
+  it in the pipeline;
+* no outbound slot, miss id or eviction engine is free, or every way allowed for allocation is
+  busy;
+* a correctable tag error was found in its set (replay at once, after the repair).
+
+An entry may replay when its reason has cleared and no older entry for the same line is still
+waiting. Requests to one line therefore take effect in the order in which they first entered
+P0, and that is the order in which they arrived on ``mesh_req``.
+
+Victim choice
+-------------
+
+A way is eligible as a victim when ``WAY_MASK`` allows it, no miss is outstanding in it, no
+eviction engine holds it, and the scheduler probe reports no queued command to its bank and row.
+The probe is driven with the set in P1 or P2 and answers one cycle later. Among eligible ways
+the lowest-numbered invalid way is taken. Otherwise the RRIP choice is the lowest-numbered
+eligible way with the largest RRPV, and the RRPV of every way in the set is raised by 3 minus
+that value. A hit sets the way's RRPV to 0, a new sector gets 2, and the sweep writes 3. If no
+way is eligible, the request replays. ``WAY_MASK`` limits allocation only, so lines in other
+ways still hit.
+
+Tag errors
+----------
+
+A way entry with a non-zero syndrome squashes the lookup, because the compare runs on the raw
+bits and a single-bit error could make a tag match falsely. A correctable entry is written back
+corrected, counted and flagged, and the lookup replays once. An uncorrectable entry, or one
+still wrong after its replay, is written invalid with a correct code, counted and flagged.
+Only that way is removed from the match, and the other seven ways decide hit or miss as usual.
+The dirty lines of the sector in that way are lost, and later reads of them return main
+memory's copy.
+
+Scheduler
+---------
+
+The scheduler keeps an open-page policy. Each entry's eligibility is prepared a cycle ahead
+from its bank, row hit and age, and qualified in the pick cycle by registered per-bank ready
+bits, by registered channel timers (column spacing, ``t_rrd``, ``t_faw``, read-to-write and
+write-to-read turnaround) and by the bank and command class picked in the last cycle. A column
+command picked in one cycle blocks every column command in the next, and an activate blocks
+every activate. The oldest eligible row hit goes first, then the oldest eligible command.
+Commands to one DRAM location (bank, row and column) keep their queue order.
+
+Refresh is postponed while commands are queued, up to eight owed, and issued at once when the
+queue is empty. At eight owed, new activates stop, the scheduler precharges with PREA once the
+bank timers allow it, and issues REF.
+
+After every transaction reset the bank state is unknown, because the DRAM is not reset with the
+slice. The scheduler issues only NOP until ``dfi_init_complete`` is high and it has counted
+max(``t_rc``, ``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rtp``, ``t_rfc``) cycles from the release
+of the transaction reset, compared against the current configuration so that a copy arriving
+during the wait extends it. It then issues one PREA and reports ready. No ACT comes before that
+PREA. The refresh count starts at zero at the PREA.
+
+The timing closes at a depth of 48, the largest accepted, so the depth chosen for area never
+changes the pick loop.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Array
+     - Macro
+     - Count
+     - Organization
+   * - Tags
+     - ``fakeram_256x128``
+     - 4
+     - Row = set[7:0]. set[8] picks the pair (macros 0 and 1, or 2 and 3). Macro 0 or 2 holds
+       ways 0 to 3, macro 1 or 3 ways 4 to 7.
+   * - Line valid and dirty
+     - ``fakeram_256x128``
+     - 8
+     - Row = set[7:0]. set[8] picks the group (macros 0 to 3, or 4 to 7). Macro k of a group
+       holds ways 2k and 2k + 1.
+   * - RRIP state
+     - ``fakeregfile_128x64``
+     - 1
+     - Row = set[8:2], four sets a row, written with the mask of one set's 16 bits. Both ports
+       on mclk.
+   * - Inbound line data
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 entries of 256 bits (one beat), write on uclk, read on mclk. 16 write slots and 16
+       fill slots of two beats.
+   * - Outbound line data
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 entries of 256 bits, write on mclk, read on uclk. 32 slots of two beats for
+       responses and write-backs.
+
+A lookup reads two tag macros and four state macros, 256 tag bits and 512 state bits. The
+256x128 macros have one port and no write mask, so every update takes a P0 slot and a state
+update is a read-modify-write of the whole row. Read hits write only the RRIP file, whose write
+port is separate, so a read-hit stream runs at one lookup a cycle. Register file reads present
+the address and ``ren`` at one edge and give the data after it.
+
+The kit ships no usable behavioural model of the register files, so we write our own behind the
+wrappers. All macro Liberty is typical only, so timing through the macros carries a 10% derate
+and every figure that rests on it is an estimate.
+
+Tag row
+-------
+
+Way w sits at bits [32(w mod 4) + 31 : 32(w mod 4)] of its macro's 128-bit row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits of the entry
+     - Field
+     - Notes
+   * - [23:0]
+     - tag
+     - byte address [47:24]
+   * - [24]
+     - valid
+     - sector present
+   * - [25]
+     - spare
+     - written 0
+   * - [31:26]
+     - check
+     - (32,26) SEC-DED over bits [25:0]
+
+The macros power up with unknown content, so nothing may look up a set before the sweep has
+written it. The sweep writes every entry invalid with a correct
+code, clears every state row and writes RRPV 3 into every way, one set per cycle.
+
+State row
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits of the row
+     - Field
+   * - [31:0]
+     - valid bits of way 2k, bit i for line i
+   * - [63:32]
+     - dirty bits of way 2k
+   * - [95:64]
+     - valid bits of way 2k + 1
+   * - [127:96]
+     - dirty bits of way 2k + 1
+
+RRIP row
+--------
+
+Set s uses bits [16(s mod 4) + 15 : 16(s mod 4)] of row s / 4, and within that field way w has
+its 2-bit RRPV at [2w + 1 : 2w].
+
+Line-data buffers
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Buffer
+     - Entry address
+     - Allocation
+   * - Inbound
+     - {region, slot[3:0], beat}
+     - Region 0 holds write data, slots from a free list in uclk, freed through ``wfree`` once
+       the DRAM write has read them. Region 1 holds fills, slot = miss id, reused once the fill
+       has been read out and the id is not masked.
+   * - Outbound
+     - {oslot[4:0], beat}
+     - Slots from a free list in mclk (miss tracking), taken when a DRAM read or a fill copy is
+       queued, freed through ``ofree`` once the message has left on the mesh.
+
+Beat 0 holds bytes 0 to 31 of the line and beat 1 bytes 32 to 63. The single inbound write port
+takes one beat a uclk cycle and alternates between the request and fill FIFOs when both hold
+data. A request leaves its FIFO only when ``reqh`` has room and, for a write, a write slot is
+free, so a full slice backs up into credits and loses nothing. Every miss owns its fill slot
+from the moment its memory read is queued, so the fill FIFO always drains.
+
+Command queue entry
+-------------------
+
+The tag pipeline inserts one entry a cycle in P4 with op (0 RD, 1 WR), bank[3:0], row[7:0],
+col[4:0] and a 20-bit payload that the scheduler hands back unchanged with the column command.
+``cq_free`` is a registered count of free entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - payload[19:18]
+     - Kind
+     - Meaning
+     - Fields
+   * - 0
+     - READ_RESPOND
+     - read hit, send a data response
+     - [17:10] req_id, [9:5] oslot
+   * - 1
+     - READ_WRITEBACK
+     - read a dirty victim line and write it back
+     - [10] eviction engine, [9:5] oslot, [4:0] column
+   * - 2
+     - WRITE_REQUEST
+     - mesh write
+     - [4:1] wslot
+   * - 3
+     - WRITE_FILL
+     - write a fill to DRAM, copy it to an outbound slot and answer the read
+     - [17:10] req_id, [9:5] oslot, [4:1] fill id, [0] poison
+
+Miss tracking
+-------------
+
+Each of the 16 miss entries holds its line address, way and the id of the read that missed. An
+entry is released when the data path reports that its fill slot has been read out
+(``fill_read_valid``). Each of the two eviction engines holds the victim's tag, set, way, dirty
+mask and a count of lines read out (``evict_read_valid``). An engine inserts one READ_WRITEBACK
+command per dirty line in cycles when P4 inserts nothing, with an outbound slot for each. The
+eviction ends, and the set is released, when the count reaches the number of dirty lines.
+
+The data path builds a write-back address as {tag, set, ``SLICE_ID``, column}. Memory reads
+carry the line address as it arrived on ``mesh_req``.
+
+
+Address and DRAM mapping
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Byte address bits
+     - Line address bits
+     - Use
+   * - [5:0]
+     - none
+     - byte in line
+   * - [10:6]
+     - [4:0]
+     - line in sector, DRAM column
+   * - [14:11]
+     - [8:5]
+     - slice, ignored by the cache, rebuilt from ``SLICE_ID`` on write-backs
+   * - [23:15]
+     - [17:9]
+     - set (512)
+   * - [47:24]
+     - [41:18]
+     - tag (24 bits)
+
+The sector at (set, way) is in DRAM bank set[3:0], row {way[2:0], set[8:4]}, and line i of the
+sector is column i. One column command moves one 64-byte line as a BL8 burst, two mclk cycles
+of 256 bits on the DFI data bus. Consecutive sets therefore fall in different banks, and a
+sequential stream in one slice moves to the next bank every 32 lines.
+
+
+Data protection
+===============
+
+Line data carries a (72,64) SEC-DED code per 64-bit word, four words and 32 check bits a beat.
+A read with a single-bit error in a word is corrected and counted. A read with an uncorrectable
+word is sent on with poison set, on a response or a write-back, and counted. A fill with poison
+answers its read with poison set and is written to DRAM with check bits 0 and 1 of every word
+inverted, so that the next read decodes every word as uncorrectable and the mark survives. A
+write from the mesh always writes a clean line.
+
+Error events reach the register port as described in the interface specification. The error
+injection control flips data bits after encoding, one bit for a single error and two for a
+double.
+
+
+Crossings
+=========
+
+Each crossing is one of the schemes below, and each timing exception names its crossing. The
+Gray pointers and synchronized levels get a ``set_max_delay -datapath_only`` of one period of
+the faster clock, and data held by a handshake gets one of two periods of the receiving clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 10 54
+
+   * - Crossing
+     - From, to
+     - Depth
+     - Scheme and contents
+   * - ``reqh``
+     - uclk to mclk
+     - 8
+     - asynchronous FIFO of {opcode, line address, req_id, wslot}
+   * - ``filln``
+     - uclk to mclk
+     - 16
+     - asynchronous FIFO of {fill id, poison}, pushed when the last beat of a fill is in the
+       inbound buffer
+   * - ``wfree``
+     - mclk to uclk
+     - 16
+     - asynchronous FIFO of freed write slots
+   * - ``ofree``
+     - uclk to mclk
+     - 32
+     - asynchronous FIFO of freed outbound slots
+   * - ``ackh``
+     - mclk to uclk
+     - 8
+     - asynchronous FIFO of write-ack ids, with ``ackh_free`` for admission in P0
+   * - ``rsph``
+     - mclk to uclk
+     - 32
+     - asynchronous FIFO of {req_id, oslot, poison}, data already in the outbound buffer
+   * - ``mrqh``
+     - mclk to uclk
+     - 16
+     - asynchronous FIFO of {line address, miss id}
+   * - ``wbh``
+     - mclk to uclk
+     - 32
+     - asynchronous FIFO of {line address, oslot, poison}, data already in the outbound buffer
+   * - Line data
+     - both ways
+     - 
+     - through the two-clock register files, read only after the header or slot number that
+       names the entry has crossed
+   * - Slice ready
+     - mclk to uclk, mclk to hclk
+     - 
+     - two-flop synchronizer of a level
+   * - Pending-fill mask
+     - uclk to mclk
+     - 
+     - two-flop synchronizer per bit, because each bit changes on its own
+   * - Transaction reset
+     - both pins to mclk and uclk
+     - 
+     - reset synchronizer per domain
+   * - Configuration
+     - hclk to mclk
+     - 
+     - four-phase request and acknowledge, data held while the request is high
+   * - Error events, inject done
+     - mclk to hclk
+     - 
+     - four-phase request and acknowledge carrying increments, data held
+   * - Resets
+     - each pin to its domains
+     - 
+     - reset synchronizers
+   * - ``scan_en`` into the controllers
+     - tclk to mclk, uclk
+     - 
+     - tclk flop and two-flop synchronizer
+   * - ``test_mode``, ``test_double_pulse``
+     - static pins
+     - 
+     - case analysis, no exception
+
+``rsph`` and ``wbh`` cannot overflow because each entry holds one of the 32 outbound slots, and
+``mrqh`` holds one of the 16 miss ids. The uclk side sends a write-back ahead of any memory read
+that is waiting at the same time. A memory read for a line is pushed at least five mclk cycles
+after the last write-back of the same line, because requests to a set wait for its eviction, so
+the write-back is always visible in uclk first and leaves first.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 64
+
+   * - Clock
+     - Pin, edge
+     - Period
+     - Clocks
+   * - mclk
+     - south, middle
+     - 1111 ps
+     - tag pipeline, miss tracking, scheduler, DFI data path, inbound buffer read, outbound
+       buffer write
+   * - uclk
+     - north, middle
+     - 909 ps
+     - mesh port, inbound buffer write, outbound buffer read
+   * - hclk
+     - west
+     - 4000 ps
+     - register port
+   * - tclk
+     - west
+     - 10000 ps
+     - every flop in shift, hclk flops in capture
+
+Every clock is created on its own port and propagates through the controllers and muxes. We use
+no generated clocks. The three functional clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 24 46
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks defined
+   * - func
+     - 0, case analysis
+     - 0, case analysis
+     - mclk, uclk, hclk
+   * - shift
+     - 1, case analysis
+     - free, timed as a tclk input
+     - tclk only, reaching every tree
+   * - capture
+     - 1, case analysis
+     - 0, case analysis
+     - mclk and uclk at full rate through their controllers, tclk for the hclk flops
+
+In func the controller muxes pass the fast pins straight through. In shift the tclk gate of
+each controller is open and the hclk mux selects tclk. In capture the tclk gates are closed by
+the case value of ``scan_en``, so the fast trees see only their controllers' pulses, and the
+hclk flops see tclk. Crossings are not tested at speed.
+
+Clock controller
+----------------
+
+Each ``dllc_occ`` has a functional path and a test path, selected by a clock mux on
+``test_mode``. The test path is the OR of two ICGx1 gates. One passes tclk and is enabled by
+``scan_en``, so its latch takes a change of ``scan_en`` only while tclk is low. The other passes
+the fast clock, enabled by the pulse counter, with SE tied low. The functional path has no gate,
+because OpenSTA passes no edge through an ASAP7 ICG held enabled.
+
+The pulse sequence, counting rising edges of the fast clock (F1 is the first after T0):
+
+#. ``scan_en`` falls some time after a rising tclk edge. The tclk gate finishes its high pulse
+   and closes when tclk goes low.
+#. The next rising tclk edge T0 samples ``scan_en`` low in a tclk flop. By then ``scan_en`` has
+   settled at every scan flop and the tclk gate is closed.
+#. Two flops synchronize that flop into the fast clock (F1, F2). At F3 the counter loads one, or
+   two when ``test_double_pulse`` is high. At F4 the gate enable rises.
+#. The fast gate passes full-width pulses at F5, and at F6 when two are programmed. A
+   metastable first synchronizer flop moves the pulses one edge later.
+#. The counter re-arms only when the tclk flop samples ``scan_en`` high again.
+
+The last pulse therefore ends by T0 + 7 x 1.111 ns = 7.8 ns on mclk and T0 + 6.4 ns on uclk,
+inside one tclk period. ``scan_en`` must stay low at T0 and at the next rising tclk edge T1, and
+may rise only after T1. The hclk flops capture at T0 and at T1, since their root is plain tclk,
+and the pattern generator must model both edges.
+
+The hclk root is a ``dllc_clock_mux`` that selects tclk when ``test_mode`` is high. Both muxes
+are static and change only with the clocks stopped.
+
+Both controllers and their trees must fit the insertion cap of 350 ps and the skew limit of
+80 ps per fast domain in func and capture, over every register and macro clock pin, at the slow
+and the fast corner. The mclk controller sits at the centroid of the mclk sinks in the center
+column and the uclk controller in the north band. Macro clock pins are balanced with the
+register tree. Clock buffers may use SLVT, and SLVT stays at most 35% of all cells.
+
+
+Resets
+======
+
+Synchronizers
+-------------
+
+Each reset pin is asserted asynchronously and released through a two-flop reset synchronizer.
+Flops use synchronous reset from a synchronizer output, because no ASAP7 scan flop has an
+asynchronous reset. Only the synchronizers, the two-flop data synchronizers and the clock
+controllers use asynchronous flops, and these stay out of the scan chains. In test mode each
+reset synchronizer is bypassed, so the pin drives its domain directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Synchronizer
+     - Source
+     - Resets
+   * - mclk local
+     - ``mclk_rst_n``
+     - mclk copy of the configuration and the mclk half of the register handshakes
+   * - mclk transaction
+     - ``mclk_rst_n`` and ``uclk_rst_n``
+     - tag pipeline, miss tracking, scheduler, DFI path, mclk halves of the FIFOs
+   * - uclk transaction
+     - ``mclk_rst_n`` and ``uclk_rst_n``
+     - uclk transaction logic of the mesh port, uclk halves of the FIFOs, ready synchronizer
+   * - uclk link
+     - ``uclk_rst_n``
+     - input FIFOs, credit counters, message framing, outstanding-read set and pending-fill
+       mask
+   * - hclk
+     - ``hclk_rst_n``
+     - register port
+
+The mclk and uclk domains share transaction state (slots, miss ids, queues), so either pin
+resets that state in both domains, and it leaves reset only when both pins are released. An
+asynchronous assertion reaches both transaction synchronizers at once, so neither side can act
+on half-reset state. On release the two sides leave reset a few cycles apart, which is harmless
+because nothing crosses until the slice is ready.
+
+After the transaction reset is released, the tag pipeline sweeps all 512 sets, one per cycle,
+and the scheduler waits out the longest bank timing and issues PREA. The slice is ready when
+both are done, which is at least 512 mclk cycles (569 ns) after release with the default
+timing. The uclk side sees ready through a synchronizer. Until then it passes no beat out of its
+input FIFOs and raises no new outbound valid, although beats within credit are still taken into
+the input FIFOs. The sweep comes after release and is not part of any minimum reset length.
+
+Link framing and the pending-fill mask
+--------------------------------------
+
+The link framing, the input FIFOs and the credit counters are reset by ``uclk_rst_n`` alone, and
+the chip resets the mesh stop's state for this port with the same pin, so the two ends always
+agree on credits and message boundaries. If the transaction reset hits between beat 0 and beat 1
+of an outbound two-beat message, the link finishes the message with beat 1 (when it has a
+credit), ``last`` and poison set and data zero. If beat 0 of an inbound two-beat message has
+left its FIFO when the transaction reset hits, the link discards the following beats of that
+message up to and including ``last``.
+
+The uclk side keeps the set of miss ids with a memory read sent and no last fill beat received.
+When the transaction reset is asserted by ``mclk_rst_n`` while ``uclk_rst_n`` is high, the
+pending-fill mask takes that set. A fill for a masked id is discarded with its credits returned,
+also during the reset, and its bit clears on its last beat. The mask reaches mclk bit by bit
+through synchronizers, and the miss tracking never allocates a masked id. Every ``uclk_rst_n``
+clears both the outstanding set and the mask, because the chip's mesh stop discards this slice's
+memory reads and fills while ``uclk_rst_n`` is low, and the minimum length of ``uclk_rst_n``
+covers the longest memory read.
+
+What each reset does
+--------------------
+
+``mclk_rst_n`` alone resets the transaction state of both domains and the mclk copy of the
+configuration. Every request already taken out of the input FIFOs is dropped without a
+response, and the tags are swept invalid, so dirty lines are lost and the chip must flush the
+slice first. The mclk side asks for the configuration again after release and uses the defaults
+until it arrives. The link keeps running: the mesh may keep sending within credit, started
+messages are completed or discarded as above, and fills owed from before the reset are
+discarded through the mask.
+
+``uclk_rst_n`` alone resets the link and the transaction state of both domains. The input FIFOs
+are emptied, both ends return to four credits per channel, and the outstanding set and mask are
+cleared. The mclk configuration copy is kept. The DRAM sequence after release is the same as for
+``mclk_rst_n``.
+
+``hclk_rst_n`` alone returns every register to its default and loses an AHB transfer in
+progress. The mclk copy of the configuration stays as it was until the next register write,
+which copies the whole register set (so software must rewrite every register it had changed).
+Error events that cross during the reset are lost from the counters. Mesh and DFI traffic go on.
+
+Both ``mclk_rst_n`` and ``uclk_rst_n`` together do both of the above. Only the register port
+keeps its state.
+
+Minimum lengths
+---------------
+
+A reset pin must be low long enough that every synchronizer it reaches has seen at least two
+rising edges of its clock while the pin is low, that every flop with synchronous reset has taken
+the reset on one of them, and that every handshake the reset cuts has returned to idle on the
+other side. A low pulse of length L contains at least floor(L / T) rising edges of a clock of
+period T whatever its phase, so three edges need L > 3T. We then round up.
+
+``mclk_rst_n`` reaches the mclk synchronizers (three edges need 3.3 ns), the uclk transaction
+synchronizer (2.7 ns) and the two mclk-to-hclk handshakes. A handshake cut by the reset returns
+to idle when the hclk side has seen the mclk request drop (two synchronizer edges and one to
+act, 3 x 4 ns = 12 ns) and the mclk side has seen the hclk acknowledge drop (3.3 ns), so 15.3 ns
+in all. We set 16 ns.
+
+``uclk_rst_n`` reaches the uclk synchronizers (2.7 ns) and the mclk transaction synchronizer
+(3.3 ns). It must also outlast the longest memory read, because the mesh stop discards this
+slice's reads and fills only while the pin is low, and a fill owed from before the reset must
+not arrive after it. The longest memory read, from the last beat of a read on ``mesh_mrq`` to
+the last beat of its fill at the mesh stop, is a parameter of the chip. We assume 2 us, and the
+integrator must confirm it. The minimum is that figure.
+
+``hclk_rst_n`` reaches only the hclk synchronizer (12 ns for three edges) and the two
+handshakes, which return to idle in 3 hclk cycles on the hclk side plus 3 mclk cycles on the
+other (15.3 ns). We set 16 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 20 22
+
+   * - Reset
+     - Clears
+     - Minimum
+     - In cycles
+     - Ports
+   * - ``mclk_rst_n``
+     - transaction state of both domains, mclk configuration copy
+     - 16 ns
+     - 15 mclk, 18 uclk, 4 hclk
+     - mesh links keep running, no new outbound message until ready, DFI NOP, AHB unaffected
+   * - ``uclk_rst_n``
+     - link, transaction state of both domains, outstanding set and mask
+     - 2,000 ns (chip parameter)
+     - 1,800 mclk, 2,200 uclk
+     - mesh outputs low and nothing accepted, DFI NOP, AHB unaffected
+   * - ``hclk_rst_n``
+     - registers, AHB transfer in progress
+     - 16 ns
+     - 4 hclk
+     - AHB idle (``hreadyout`` high, OKAY), ``err_irq`` low, mesh and DFI unaffected
+   * - both fast pins
+     - all of the above except the register port
+     - 2,000 ns
+     - 1,800 mclk, 2,200 uclk
+     - as for ``uclk_rst_n``, and the mclk configuration copy returns to its defaults
+
+A pin may be released on any phase of any clock. The interface specification gives, for each
+port, the first cycle after release in which a transfer is taken and what happens to credits,
+outstanding fills and messages in flight.
+
+
+Test
+====
+
+There are 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Each chain stays within one
+functional domain, and the chains are split among mclk, uclk and hclk in proportion to their
+scan flops, with at least one each. The split is taken from the flop counts of the synthesized
+netlist, rounding so that the three counts add up to 32. For example, 6,000 mclk flops, 3,500
+uclk flops and 500 hclk flops give 19.2, 11.2 and 1.6, so 19, 11 and 2 chains of about 320
+flops, which shift in about 3.2 us at 100 MHz. Chains are stitched by location after global
+placement.
+
+Our own script swaps every scannable flop to SDFH. SDFH has only a QN output, so every stage of
+a chain inverts and a chain with an odd number of flops returns its input inverted. The chain
+description records the length and inversion of each chain, and the shift simulation checks
+every chain against it. Clock gates are ICGx1 with SE driven by ``scan_en``, except the fast
+gates of the clock controllers. Scan ports stand in the RTL, with ``scan_out`` tied low until
+insertion.
+
+The shift simulation drives a pattern through every chain. The pulse simulation runs each
+clock controller in the routed netlist with extracted delays, with ``scan_en`` falling anywhere
+in tclk's high phase, and shows exactly the programmed one or two full-width pulses and a clean
+return to tclk.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macro area is fixed by the kit's abstracts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 12
+     - 16.72 x 84.0
+     - 16,853.8
+   * - ``fakeregfile_64x64``
+     - 8
+     - 8.36 x 28.0
+     - 1,872.6
+   * - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 280.9
+   * - total
+     - 21
+     - 
+     - 19,007.3
+
+With about 7,500 um2 of standard cells (50,000 cells at 0.15 um2 on average) and 56%
+utilization, counted as macro and cell area over core area, the core is (19,007 + 7,500) / 0.56
+= 47,334 um2. At an aspect of 1.6, taller than wide, the width is sqrt(47,334 / 1.6) = 172.0 um
+and the height 275.2 um. If the cells come out 10% smaller (6,750 um2), the core is 169.5 um by
+271.3 um. The outline is fixed at RTL freeze from the synthesized cell area by the same
+formula. Core and die coincide in these figures, and pins sit on the die edge.
+
+The long sides face east and west, so that the 84 um macros stack two high (168 um) in a middle
+band with room for logic above and below: (275.2 - 168) / 2 = 53.6 um each at the first
+estimate, 51.6 um at the smallest core. Band edges are snapped to the 0.27 um row grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Band
+     - y (um), first estimate
+     - Contents
+   * - North
+     - 221.6 to 275.2
+     - mesh boundary flops and input FIFOs, header and slot FIFOs, the eight line-data register
+       files, uclk controller
+   * - Middle
+     - 53.6 to 221.6
+     - two macro banks and the center column (P1 to P4, miss entries, RRIP register file,
+       mclk controller)
+   * - South
+     - 0 to 53.6
+     - command queue and scheduler, DFI data path, register port at the south-west, hclk mux
+
+Macro banks
+-----------
+
+Each bank has three columns of two macros, flush with the middle band's edges. Counting from
+the die edge, column 1 faces east into a channel, column 2 faces west into that channel, and
+column 3 faces the center (the east bank is the mirror image). The macros' pins are on their
+west edge, so the placement script picks the orientation from the side each macro must face.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Position
+     - Column 1 (die edge)
+     - Column 2
+     - Column 3 (center)
+   * - West, upper
+     - state 4 (ways 0, 1)
+     - state 5 (ways 2, 3)
+     - tag 2 (ways 0 to 3)
+   * - West, lower
+     - state 0 (ways 0, 1)
+     - state 1 (ways 2, 3)
+     - tag 0 (ways 0 to 3)
+   * - East, upper
+     - state 7 (ways 6, 7)
+     - state 6 (ways 4, 5)
+     - tag 3 (ways 4 to 7)
+   * - East, lower
+     - state 3 (ways 6, 7)
+     - state 2 (ways 4, 5)
+     - tag 1 (ways 4 to 7)
+
+A lookup reads either the lower row (set[8] = 0) or the upper row, so its 256 tag bits arrive at
+the center column from both sides and its state macros are split evenly. The state macros face
+the channels, where their line select and read-modify-write registers sit, so only four bits a
+macro travel to the center for a lookup.
+
+Row budget across the die:
+
+* six macro columns and two channels: 6 x 16.72 + 2 x 18 = 136.3 um;
+* center column: 172.0 - 136.3 = 35.7 um at the first estimate, 169.5 - 136.3 = 33.2 um at the
+  smallest core;
+* rows inside the 2 um halos: 18 - 4 = 14 um in each channel, 33.2 - 4 = 29.2 um in the center
+  column at the smallest core.
+
+Channels are 18 um so that their rows stay 14 um wide inside the halos and get taps. The center
+column then holds P1 to P4, the miss entries and the RRIP register file, about 2,300 um2 against
+29.2 x 168 = 4,906 um2 of rows, under half. Every macro input needs about 50 ps of hold at
+every corner, which can take several buffers an input, so the channels and the center column
+keep that room.
+
+The north band holds the eight 64x64 register files in facing pairs across 18 um channels
+(2 x 8.36 + 18 = 34.7 um a pair, 139 um for four), in a row from about y = 225 to 253. That
+leaves about 20 um of full-width rows along the north edge for the boundary flops and the input
+FIFOs. Macros are placed by script, found by master name and role.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 56
+
+   * - Edge
+     - Pins
+     - Layers
+     - Contents
+   * - North
+     - 1,152
+     - M5, M7 alternating
+     - the four mesh channels, ``uclk`` and ``uclk_rst_n`` at the middle
+   * - South
+     - 597
+     - M5, M7 alternating
+     - DFI, ``mclk`` and ``mclk_rst_n`` at the middle
+   * - West
+     - 157
+     - M4, M6
+     - AHB-Lite, ``err_irq``, ``hclk``, ``hclk_rst_n``, ``tclk``, scan and test pins
+   * - East
+     - 0
+     -
+     -
+
+The north edge is the tight one. Alternating 1,152 pins between M5 (48 nm pitch, 3,583 tracks
+over 172 um) and M7 (64 nm pitch, 2,687 tracks) puts 576 pins on each layer, one every 0.30 um,
+which is one pin in every six M5 tracks or every five M7 tracks. Signals stay on M1 to M7.
+
+
+Power grid
+==========
+
+The grid has M1 and M2 rails along the 0.27 um rows, M5 and M6 straps over the macros' M4 power
+pins and the register files, M7 straps, and an M8 and M9 mesh that carries the block's supply
+pins. The static drop must stay within 3% of the supply on each rail, about 21 mV at the
+nominal 0.7 V, with the stated macro powers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Macro
+     - Count
+     - Power each
+     - Current each at 0.7 V
+     - Total
+   * - ``fakeram_256x128``
+     - 12
+     - 2.5 mW
+     - 3.6 mA
+     - 30.0 mW
+   * - ``fakeregfile_64x64``
+     - 8
+     - 1.0 mW
+     - 1.4 mA
+     - 8.0 mW
+   * - ``fakeregfile_128x64``
+     - 1
+     - 0.8 mW
+     - 1.1 mA
+     - 0.8 mW
+
+The densest load is a column of two 256x128 macros, 7.1 mA over 168 um, so the M5 straps over
+each macro column must be tied to the M8 and M9 mesh along its whole height. The block is one
+flat level and takes the whole 3% of the specification's limit. The standard cell share of the
+power comes from the activity of the workload run.
+
+
+Verification
+============
+
+The testbench is written from this specification and the interface specification by someone
+other than the RTL's author. It checks every response against a reference model of memory and
+every DRAM command against the programmed timing, per bank and across the channel. Its DRAM
+model is never reset by the slice's resets. Errors are injected through the error injection
+register. The runs are ``test=basic``, ``test=collisions``, ``test=evict``, ``test=errors``,
+``test=resets``, ``test=reset_min``, ``test=dram_timing``, ``test=ahb``, ``test=saturate``,
+``test=occ`` and ``test=workload``. The workload run prints ``FIGURE dram_lines_per_kcycle N``
+as defined in the interface specification, and goes on to mixed traffic for the power activity.
+
+Two Murphi models check the ordering rules before the tag pipeline RTL is written: a message
+model (one requester, one memory, two lines in one set, one way, and a reset of each domain)
+and a cycle model of the pipeline with all its tables. None of these runs exist yet.
