@@ -1,47 +1,106 @@
 {
   "top": "doradito",
   "files": [
-    "rtl/dllc_sync.sv",
-    "rtl/dllc_reset_sync.sv",
+    "rtl/dllc_ahb_regs.sv",
+    "rtl/dllc_async_fifo.sv",
+    "rtl/dllc_bank_sched.sv",
     "rtl/dllc_clock_gate.sv",
     "rtl/dllc_clock_mux.sv",
-    "rtl/dllc_occ.sv",
-    "rtl/dllc_async_fifo.sv",
-    "rtl/dllc_sram_256x128.sv",
-    "rtl/dllc_rf_64x64.sv",
-    "rtl/dllc_rf_128x64.sv",
-    "rtl/dllc_mesh_port.sv",
-    "rtl/dllc_tag_pipe.sv",
-    "rtl/dllc_bank_sched.sv",
     "rtl/dllc_dfi_path.sv",
-    "rtl/dllc_ahb_regs.sv",
+    "rtl/dllc_ecc_correct.sv",
+    "rtl/dllc_ecc_encode.sv",
+    "rtl/dllc_mesh_in_fifo.sv",
+    "rtl/dllc_mesh_out_link.sv",
+    "rtl/dllc_mesh_port.sv",
+    "rtl/dllc_miss_track.sv",
+    "rtl/dllc_occ.sv",
+    "rtl/dllc_reset_sync.sv",
+    "rtl/dllc_rf_128x64.sv",
+    "rtl/dllc_rf_64x64.sv",
+    "rtl/dllc_sched_timer.sv",
+    "rtl/dllc_secded32_correct.sv",
+    "rtl/dllc_secded32_encode.sv",
+    "rtl/dllc_secded32_syndrome.sv",
+    "rtl/dllc_sram_256x128.sv",
+    "rtl/dllc_sync.sv",
+    "rtl/dllc_tag_pending.sv",
+    "rtl/dllc_tag_pipe.sv",
+    "rtl/dllc_tag_replay.sv",
     "rtl/doradito.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "mclk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "uclk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "tclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "mclk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "uclk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "mclk_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "mclk_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "uclk_rst_n", "active": "low", "sync": false},
-    {"port": "hclk_rst_n", "active": "low", "sync": false}
+    {
+      "port": "uclk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hclk_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "doradito_tb",
-    "files": ["model/ref/doradito_ref_pkg.sv", "tb/doradito_tb.sv"],
+    "files": [
+      "model/ref/doradito_ref_pkg.sv",
+      "tb/doradito_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=basic"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ref/doradito_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/doradito_func.sdc"]},
-  "goal": {"figure": "dram_lines_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/doradito_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "dram_lines_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -82,6 +82,10 @@ module doradito (
 
   localparam int PAYLOAD_W = 20;
 
+  // Queue depth is the sizing knob (24 to 48). The first synthesis came out above 50,000 cells
+  // at every depth, so the smallest depth is the nearest.
+  localparam int CMD_QUEUE_DEPTH = 24;
+
   logic mclk_root;
   logic uclk_root;
   logic hclk_root;
@@ -606,7 +610,7 @@ module doradito (
   logic [3:0]           iss_bank;
   logic [PAYLOAD_W-1:0] iss_payload;
 
-  dllc_bank_sched #(.PAYLOAD_W(PAYLOAD_W)) u_bank_sched (
+  dllc_bank_sched #(.CMD_QUEUE_DEPTH(CMD_QUEUE_DEPTH), .PAYLOAD_W(PAYLOAD_W)) u_bank_sched (
     .mclk              (mclk_root),
     .tx_rst_n          (mclk_tx_rst_n),
     .dfi_init_complete (dfi_init_complete),
