@@ -92,7 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/doradito_func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -7,8 +7,9 @@ finding below came with a failing case, and the plan and the specification now c
 A second review of the plan added six cases (S1 to S6), and one more case (A1) came up while the
 specification was written.
 
-None of the testbench runs or models named here exist yet, so every entry in the last column is
-planned. Where the fix is already in the RTL, the table says so.
+The RTL is now written and carries every RTL fix below. The two Murphi models have been run, and
+their findings and counterexamples are in the last section. None of the testbench runs has
+passed yet, so every bench entry in the last column is planned.
 
 First review
 ============
@@ -28,8 +29,8 @@ First review
        bus. ACT pairs break ``t_rrd`` the same way.
      - high
      - The pick is also qualified by registered channel timers (column spacing, ``t_rrd``,
-       ``t_faw``, turnarounds) and by the command class picked in the last cycle. Timing is
-       closed at depth 48.
+       ``t_faw``, turnarounds) and by the command class picked in the last cycle. The queue
+       depth is 24, and the pick loop's timing has not been reported yet.
      - Planned: the bench's DRAM checker in every run, across the channel as well as per bank,
        ``test=dram_timing``, ``test=workload``.
    * - R2
@@ -40,9 +41,9 @@ First review
      - high
      - A pending-update table holds every tag and state update from P3 until its macro write.
        P2 takes the newest pending row of the set, and updates to one row merge.
-     - Planned: pipeline model, ``test=collisions`` (write then read of one line in
-       consecutive cycles, two writes to one state row back to back), write window of
-       ``test=workload``.
+     - Pipeline model passes and finds PL1, PL2, PL3 and PL8 when planted. Planned:
+       ``test=collisions`` (write then read of one line in consecutive cycles, two writes to
+       one state row back to back), write window of ``test=workload``.
    * - R3
      - Sixteen writes and sixteen fills arrive together within message credits, 64 beats in 32
        uclk cycles, but the inbound register files take one beat a cycle. Half the beats have
@@ -69,7 +70,8 @@ First review
      - high
      - Commands to one DRAM location keep their queue order, and a way with a miss outstanding
        or a queued command is never a victim (scheduler probe).
-     - Planned: message and pipeline models, ``test=evict`` built on this sequence.
+     - Pipeline model passes and finds PL4 when planted. Planned: ``test=evict``
+       built on this sequence.
    * - R6
      - A ``uclk_rst_n`` pulse frees every write slot in uclk while a write still sits in slot 5
        in mclk, and a new write overwrites it. After an ``mclk_rst_n`` alone, a fill owed for
@@ -79,9 +81,9 @@ First review
        by ``uclk_rst_n`` alone, as is the mesh stop. A pending-fill mask discards fills owed
        from before a reset and keeps their ids out of use (settled further in S4). The
        synchronizer structure is in the RTL top.
-     - Planned: message model with a reset of each domain, ``test=resets`` (each reset alone
-       in mid-traffic, in each cycle of a crossing transfer, with a fill in flight, first
-       access after release), ``test=reset_min``.
+     - Message model passes with one reset of each kind and finds MS1 when planted. Planned:
+       ``test=resets`` (each reset alone in mid-traffic, in each cycle of a crossing transfer,
+       with a fill in flight, first access after release), ``test=reset_min``.
    * - R7
      - Two bits of way 2's entry in set 100 are flipped. Every lookup of set 100 is squashed to
        wait for a correction that never comes, and requests to the set never finish.
@@ -125,8 +127,8 @@ First review
      - low
      - A new entry's eligibility is computed in P4 with its insertion, so tag check to command
        stays at six cycles against the limit of eight.
-     - Planned: RTL assertion from P0 to the DFI command of an uncontended request,
-       ``test=basic``.
+     - An RTL assertion checks the four cycles from P0 to queue insertion. The two cycles from
+       insertion to the DFI command have no assertion. Planned: ``test=basic``.
 
 Second review
 =============
@@ -149,8 +151,8 @@ Second review
      - high
      - A pending entry stays visible to P2 through the cycle after its own P0 slot, and an
        update that arrives after its entry has taken P0 opens a new entry.
-     - Planned: pipeline model, ``test=collisions`` with this three-write sequence and an
-       eviction of the sector.
+     - Pipeline model finds this as PL1 when planted. Planned: ``test=collisions`` with this
+       three-write sequence and an eviction of the sector.
    * - S2
      - Way 5 holds sector X with dirty line L, and way 2's entry has a double error. A read of
        L matches way 5, but treating the whole lookup as a miss fetches a stale L from memory
@@ -178,8 +180,9 @@ Second review
      - The mesh stop discards this slice's reads and fills during ``uclk_rst_n``, whose minimum
        length covers the longest memory read (2 us assumed, to be confirmed by the
        integrator). Every ``uclk_rst_n`` clears the mask, and ``mclk_rst_n`` alone sets it.
-     - Planned: message model, ``test=resets`` (repeated ``uclk_rst_n`` with fills in flight,
-       then all 16 ids in use), ``test=reset_min``.
+     - Message model finds the second half as MS2 when planted. Planned: ``test=resets``
+       (repeated ``uclk_rst_n`` with fills in flight, then all 16 ids in use),
+       ``test=reset_min``.
    * - S5
      - In shift mode ``scan_en`` may take about 4.7 ns to reach the last SE pin, but the uclk
        controller, started by the fall of ``scan_en``, pulses about 2.7 ns later, so some flops
@@ -219,9 +222,136 @@ Found while writing the specification
        ``mrqh`` first, memory answers the read before it has the write-back, and the read
        returns stale data.
      - high
-     - The uclk side gives ``wbh`` strict priority over ``mrqh``. A read of L is pushed at
-       least five mclk cycles after L's write-back, because requests to a set wait for its
-       eviction, so the write-back is always seen first. The mesh and memory keep the order of
-       ``mesh_mrq`` messages to one line.
-     - Planned: ``test=evict`` with ``mesh_mrq`` credits held back during an eviction, then a
-       read of an evicted line.
+     - The uclk side gives ``wbh`` strict priority over ``mrqh``, and the eviction ends only
+       when every write-back has left the link (MS3), so a read of L cannot be queued before
+       L's write-back is gone. The mesh and memory keep the order of ``mesh_mrq`` messages to
+       one line.
+     - Message model passes and finds MS3 when planted. Planned: ``test=evict`` with
+       ``mesh_mrq`` credits held back during an eviction, then a read of an evicted line.
+
+
+Model findings
+==============
+
+The models are described in "Protocol and pipeline models" (``model/README.rst``), and both
+ran to completion with rumur 2025.02.02 on four threads:
+
+==========  ==========  ==========  ==============
+Model       States      Time        Result
+==========  ==========  ==========  ==============
+messages    5,428,396   97 s        No error found
+pipeline    22,614,382  115 s       No error found
+==========  ==========  ==========  ==============
+
+Every planted fault (the ``Bug`` constant of each model) ends in a counterexample. A pass
+covers only what the model contains:
+
+* The message model has one requester with two ids, two lines in one set of one way, one line a
+  sector, two miss ids and a memory that answers in order. It allows at most one ``mclk_rst_n``
+  alone and one ``uclk_rst_n``, and both together behave as ``uclk_rst_n``. It leaves out beats
+  within credit, the hclk domain, the configuration, the DRAM and data ECC. ``wbh`` and ``mrqh``
+  are separate queues with no priority between them.
+* The pipeline model has one set with two ways, three sectors of two lines and at most two
+  requests. It leaves out more than one set, ``WAY_MASK``, DRAM timing, data ECC, stuck tag
+  bits, write-ack and outbound-slot admission, and resets. RRIP is a free choice among the
+  eligible ways. An eviction queues its write-backs in its own P4, with no eviction engine.
+
+The RTL follows the decisions listed in the model README except in four places, which the
+models therefore do not cover:
+
+* The models forward a row formed in P3 to the lookup in P2 in the same cycle. The RTL instead
+  lets P3 take the state row posted by the pass in P4, and replays a lookup whose set had a tag
+  row posted by that pass (PL8 is the case to test).
+* The README asks for three pending entries for each row in flight. The RTL has a four-entry
+  table shared by all rows, checks room in P3 and replays a pass without room.
+* The README admits a pass with two free queue entries for it and for each pass ahead. The RTL
+  counts one entry a pass, because a pass queues at most one command, and counts the eviction
+  engines' remaining lines separately.
+* The README answers a fill whose way a tag error has written invalid without writing DRAM. The
+  RTL still issues ``WRITE_FILL``, which is the only command that answers the read.
+
+Each counterexample becomes a bench case. The bench cannot place a request in a given P0 cycle,
+so each pipeline case sweeps the spacing of its requests over 0 to 6 mclk cycles, and the victim
+way is forced with ``WAY_MASK`` where the sequence needs one. Cycle numbers in the model README
+count from the first request's P0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 20 34
+
+   * - No.
+     - Counterexample
+     - In the RTL
+     - Planned bench case
+   * - MS1
+     - Messages ``Bug 1``, no pending-fill mask. A fill owed from before ``mclk_rst_n`` alone
+       arrives after the sweep and is taken as the fill of a new miss with the same id.
+     - mask set by the transaction reset, masked ids never allocated
+     - ``test=resets``, ``fill_after_mclk_reset``: a read misses, ``mclk_rst_n`` alone, the
+       memory model answers after ready, then new misses. The old fill must be discarded and
+       every new read returns its own line.
+   * - MS2
+     - Messages ``Bug 2``, mask kept over ``uclk_rst_n``. The mesh stop drops a masked fill and
+       its id is never freed.
+     - every ``uclk_rst_n`` clears the mask
+     - ``test=resets``, ``mask_cleared_by_uclk_reset``: 16 rounds of ``mclk_rst_n`` alone with
+       a fill owed, each followed by ``uclk_rst_n``, then 16 misses in flight at once.
+   * - MS3
+     - Messages ``Bug 3``, eviction ended at read-out. A's write-back waits in ``wbh`` while a
+       later read of A misses and its memory read leaves first. Memory returns the old A.
+     - eviction ends when every write-back slot is back on ``ofree``
+     - ``test=evict``, ``writeback_before_read``: write A, evict it with a write of B to the
+       same set, hold ``mesh_mrq`` credits, read A. The memory model must see the write-back
+       first and the read must return A's data.
+   * - MS4
+     - Messages ``Bug 4``, eviction never ended. No request can move after the write-back.
+     - eviction ends on the last returned slot
+     - ``test=evict``, ``eviction_ends``: after each eviction, every request to the set
+       completes within a bound.
+   * - PL1
+     - Pipeline ``Bug 1``, entry visible only until its macro write. W1 misses W0's new sector,
+       allocates it a second time and W0's acknowledged line is lost.
+     - entry visible through the cycle after its P0 slot
+     - ``test=collisions``, ``entry_after_slot``: two ways allowed, both invalid, W0 (sector S,
+       line 0) then W1 (S, line 1), then an eviction of S. Both lines must be written back.
+   * - PL2
+     - Pipeline ``Bug 2``, update merged into an entry past P0. W1's data reaches DRAM but its
+       line stays invalid.
+     - a new entry is opened
+     - ``test=collisions``, ``merge_past_slot``: S0 present with no valid line, W0 (S2, line
+       0) then W1 (S0, line 0), then a read of S0 line 0, which must hit with W1's data.
+   * - PL3
+     - Pipeline ``Bug 3``, no pending row forwarded. R hits the old sector in a way that W has
+       just taken and returns W's data.
+     - pending rows forwarded in P2
+     - ``test=collisions``, ``victim_forward``: S0 line 0 clean in the only victim way, W (S2,
+       line 0) then R (S0, line 0). R must return S0's data or miss, never W's data.
+   * - PL4
+     - Pipeline ``Bug 4``, queue ordered by line address. W's write to the victim way issues
+       ahead of R's queued read of the same column.
+     - queue order by bank, row and column
+     - ``test=evict``, ``hit_then_victim``: S0 clean in the only victim way, R (S0, line 0)
+       then W (S2, line 0). R must return S0's data.
+   * - PL5
+     - Pipeline ``Bug 5``, an uncorrectable tag turns a hit into a miss and S0 ends up in two
+       ways.
+     - only the faulty way leaves the match
+     - ``test=errors``, ``ue_keeps_hit``: double error injected in the way next to S0's, then a
+       read of S0. It must hit, with no memory read.
+   * - PL6
+     - Pipeline ``Bug 6``, a double-bit tag error replayed without limit.
+     - invalidated in the same pass
+     - ``test=errors``, ``double_error_no_loop``: double error in the way that holds the line,
+       then a read. It must miss and complete within a bound.
+   * - PL7
+     - Pipeline ``Bug 7``, replay released at P0. R overtakes W, which is replaying after a
+       single-bit correction, and returns the old data.
+     - entry kept until the replay completes in P3
+     - ``test=errors``, ``replay_keeps_order``: single error in S0's way, W (S0, line 1) then
+       R (S0, line 1). R must return W's data.
+   * - PL8
+     - Pipeline ``Bug 8``, the ``Bug 3`` sequence with only registered table entries seen in
+       P2. R in P2 misses the row W forms in P3.
+     - P3 takes the row of the pass in P4, tag rows replay the lookup (not model-checked)
+     - ``test=collisions``, ``victim_forward`` at spacings 0 and 1, where R is one cycle behind
+       W.

@@ -164,7 +164,7 @@ Mesh response channel, outbound
      - 256
      - uclk
      - north
-     - read data beat, zero on a write ack
+     - read data beat, zero on a write ack, a finishing beat (see Resets) and an idle cycle
    * - ``mesh_rsp_last``
      - out
      - 1
@@ -276,7 +276,7 @@ Mesh memory-request channel, outbound
      - 256
      - uclk
      - north
-     - write-back data beat, zero on a read
+     - write-back data beat, zero on a read, a finishing beat and an idle cycle
    * - ``mesh_mrq_last``
      - out
      - 1
@@ -622,6 +622,17 @@ Check bits travel with their data. The slice writes a (72,64) SEC-DED code for e
 except that a poisoned line is written with check bits 0 and 1 of every word inverted. The
 testbench's DRAM model stores data and check bits as given and needs no knowledge of the code.
 
+Check bit j of a word is the XOR of the data bits whose column has bit j set. The columns are:
+
+* data bits 0 to 55: the 56 bytes of weight 3 in descending order, so bit 0 is 0xE0, bit 1 is
+  0xD0 and bit 55 is 0x07;
+* data bits 56 to 63: 0x2F rotated left by 0 to 7, so bit 56 is 0x2F and bit 63 is 0x97;
+* check bit j: 1 << j.
+
+The syndrome is the received check bits XOR the check bits of the received data. A zero
+syndrome is a clean word, a syndrome equal to one column flips that bit, and any other non-zero
+syndrome is uncorrectable. A poisoned word has syndrome 0x03.
+
 ``dfi_init_complete`` must stay high once it has risen. Until it is high the slice issues only
 NOP. After every transaction reset the slice issues only NOP until ``dfi_init_complete`` is high
 and max(``t_rc``, ``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rtp``, ``t_rfc``) cycles have passed
@@ -855,7 +866,7 @@ Fields
      - [7:0]
      - ways
      - 0xFF
-     - bit w allows way w for allocation, 0 is taken as 0xFF
+     - bit w allows way w for allocation. 0 is sent to mclk as 0xFF but reads back 0
    * - ``SLICE_ID``
      - [3:0]
      - slice
@@ -967,33 +978,44 @@ Fields
      - 0
      - bank of the last data error, correctable or not
 
-``err_irq`` is the OR of ``STATUS[4:1]`` each ANDed with its enable in ``CTRL[3:0]``, from a
-flop, so it follows ``STATUS`` and ``CTRL`` one hclk cycle later. An event in the same cycle as a
-write that clears its ``STATUS`` bit or counter wins: the bit stays set, and the counter holds
-the new event.
+``err_irq`` is the OR of ``STATUS[4:1]`` each ANDed with its enable in ``CTRL[3:0]``. It is a
+flop loaded from the next values of both registers, so it changes on the same hclk edge as the
+register bit that causes the change. An event in the same cycle as a write that clears its
+``STATUS`` bit or counter wins: the bit stays set, and the counter holds the new event.
 
 Configuration and error timing
 ------------------------------
 
-The mclk side works from its own copy of the configuration, which a request and acknowledge
-handshake refreshes after every register write. A write is in use in mclk at most 64 ns
-(16 hclk cycles) after the end of its data phase. The testbench changes ``DRAM_TIMING*``,
-``DRAM_REFRESH`` and ``WAY_MASK`` only while no request is outstanding, and waits those 64 ns
-before it relies on the new values. Error injection is armed the same way, and the arm bit
-reads 0 once the error has been injected.
+The mclk side works from its own copy of the configuration. A write to any register from
+``WAY_MASK`` to ``DRAM_REFRESH`` or to a count register sends the whole register set to mclk by
+a request and acknowledge handshake. Writes to ``CTRL`` and ``STATUS`` start no copy. A write is
+in use in mclk at most 64 ns (16 hclk cycles) after the end of its data phase. The testbench
+changes ``DRAM_TIMING*``, ``DRAM_REFRESH`` and ``WAY_MASK`` only while no request is
+outstanding, and waits those 64 ns before it relies on the new values. Changing ``t_wl`` or
+``t_rl`` with commands in flight is not supported, because the data path times the commands
+already issued with the new value.
 
-Error events travel the other way as increments, so a clear from the register port never races
-with an update. ``STATUS``, the counters and ``ERR_SET`` show an event at most 64 ns after the
-mesh message of the request that met it has left the slice.
+Error injection is armed the same way, and the arm bit reads 0 once the error has been
+injected. Each arm is applied once. The exception is an ``mclk_rst_n`` that comes after the
+injection but before its done event has reached hclk. The arm still reads 1 then, and the copy
+sent after the reset applies it once more.
+
+The error counters and the last error location are kept on the mclk side, which sends a held
+snapshot of them, with the new ``STATUS`` events, to hclk continuously. ``STATUS``, the counters
+and ``ERR_SET`` show an event at most 64 ns after the mesh message of the request that met it
+has left the slice. A write to a count register makes it read 0 at once, and the clear travels
+to mclk with the next configuration copy. The register reads 0 until a snapshot taken after
+the clear has arrived in mclk reaches hclk.
 
 Counting rules:
 
 * ``TAG_CE_COUNT`` counts each tag entry corrected, and ``TAG_UE_COUNT`` each entry written
-  invalid because it was uncorrectable or still wrong after its replay. An entry with a stuck
-  bit can therefore count once in each.
+  invalid because it had a double-bit error or was still wrong after its replay. An entry with
+  a stuck bit can therefore count once in each.
 * ``DATA_CE_COUNT`` counts each DRAM line read (response or write-back) with at least one
   corrected word and no uncorrectable word, and ``DATA_UE_COUNT`` each line read with at least
-  one uncorrectable word. A line stored poisoned counts as uncorrectable every time it is read.
+  one uncorrectable word. Either count moves by at most one a line, after beat 1. A line stored
+  poisoned counts as uncorrectable every time it is read.
 * A fill with poison set is not a DRAM error and is not counted.
 
 Injection examples: with ``tag_arm`` set, the next sector allocation stores a tag entry with one
@@ -1049,8 +1071,8 @@ One line
      - both wait for the fill, then take effect in order A, B
    * - any A, any B
      - the set is under eviction
-     - both wait until every dirty line of the victim has been read out, then take effect in
-       order A, B
+     - both wait until every write-back of the victim has left on ``mesh_mrq``, then take
+       effect in order A, B
    * - write A to an absent sector, read B
      - victim dirty
      - A starts the eviction and waits with B, then allocates and commits, B returns A's data
@@ -1064,7 +1086,9 @@ One line
        that line, and the fill returns the written-back data
 
 Two requests to different lines are independent, except that requests to a set under eviction
-wait as above, and the order of their messages is free.
+wait as above, and the order of their messages is free. A request also waits while a miss is
+outstanding for another line with the same set and line-in-sector bits, and is then served as
+usual.
 
 Errors on the path
 ------------------
@@ -1091,6 +1115,8 @@ Errors on the path
    * - fill with poison
      - the read that missed gets poison, the line is stored poisoned, and later reads of it get
        poison until a write replaces the line
+   * - a fill for a way that a tag error has written invalid since the miss
+     - the fill still answers the read that missed, and later requests to the line miss
 
 DRAM and buffers
 ----------------
@@ -1115,7 +1141,8 @@ DRAM and buffers
      - never chosen, so a queued read of an old sector's line always issues before the new
        sector's write to the same column
    * - new lines of a sector and the dirty lines of its victim
-     - the new lines are written only after every dirty line has been read out
+     - the new lines are written only after every dirty line has been read out and has left as a
+       write-back
    * - write slot reuse
      - a write slot is given to a new write only after the DRAM write of its previous data
        has read it
@@ -1131,16 +1158,18 @@ Every one of these holds for any number of requests in flight, within the credit
 Resets at the ports
 ===================
 
-The reset pins may be asserted and released on any phase of any clock. The minimum low times
-are derived in the specification's reset section: 16 ns for ``mclk_rst_n`` and ``hclk_rst_n``,
-and the longest memory read (assumed 2 us, a chip parameter) for ``uclk_rst_n``. The slice is
-ready at least 512 mclk cycles after the transaction reset is released, and ``STATUS.ready``
-shows it.
+The reset pins may be asserted and released on any phase of any clock. The minimum low times are
+derived in the Doradito slice specification (Resets, Minimum lengths): 16 ns for ``mclk_rst_n``
+and ``hclk_rst_n``, and the longest memory read (assumed 2 us, a chip parameter) for
+``uclk_rst_n``. The slice is ready at least 512 mclk cycles after the transaction reset is
+released, and ``STATUS.ready`` shows it.
 
 A request is taken into the slice when its beat 0 leaves the input FIFO, which is the edge at
 which its credit pulse rises. A request taken before the transaction reset is asserted is lost
-with no response, unless its response had already started on the mesh. A request still in the
-input FIFO is kept and served after the slice is ready.
+with no response, unless its response had already started on the mesh. With ``mclk_rst_n``
+alone, a beat that the slice had already decided to send when the reset reached uclk still
+leaves, up to two uclk cycles into the reset. A request still in the input FIFO is kept and
+served after the slice is ready.
 
 .. list-table::
    :header-rows: 1

@@ -9,9 +9,10 @@ sector tag on die, and serves the line from the stacked DRAM. On a miss it fetch
 main memory over the mesh, and when it replaces a sector it writes the victim's dirty lines back
 to main memory.
 
-The block is one flat level named ``doradito`` in ASAP7, with 21 SRAM macros and about 50,000
-standard cells. The main clock ``mclk`` runs at 900 MHz, the mesh clock ``uclk`` at 1.1 GHz and
-the register port clock ``hclk`` at 250 MHz. All three are asynchronous to each other.
+The block is one flat level named ``doradito`` in ASAP7, with 21 SRAM macros. The standard
+cells were planned at 50,000, and the first synthesis came out higher (see Units). The main
+clock ``mclk`` runs at 900 MHz, the mesh clock ``uclk`` at 1.1 GHz and the register port clock
+``hclk`` at 250 MHz. All three are asynchronous to each other.
 
 The ports, the register map and the outcome of every collision at the ports are specified in
 the interface specification. This document covers the inside of the slice, its clocks, resets,
@@ -40,9 +41,9 @@ outbound slot and answers the original read.
 A request to an absent sector replaces a victim. Invalid ways are taken first, then the RRIP
 choice. If the victim has dirty lines, one of two eviction engines reads each dirty line out of
 DRAM into an outbound slot and sends it as a two-beat write-back. The victim's tag is written
-invalid when the eviction starts, and every request to the set waits until the last dirty line
-has been read out. The waiting request then finds an invalid way and allocates it. A victim
-without dirty lines is overwritten at once.
+invalid when the eviction starts, and every request to the set waits until the last write-back
+has left on ``mesh_mrq``. The waiting request then finds an invalid way and allocates it. A
+victim without dirty lines is overwritten at once.
 
 Some examples with the default timing:
 
@@ -51,7 +52,8 @@ Some examples with the default timing:
 * A stream of row-hit reads across banks issues one RD every two mclk cycles, which is one line
   per two cycles on the data bus (28.8 GB/s).
 * A write to line 9 of an absent sector whose victim has 20 dirty lines waits until those 20
-  lines have been read out of DRAM into outbound slots, then allocates the way and commits.
+  lines have been read out of DRAM and have left as write-backs, then allocates the way and
+  commits.
 
 
 Units
@@ -70,31 +72,34 @@ Units
        FIFOs, the eight line-data register files, the ready and fill-mask synchronizers.
    * - ``dllc_mesh_port``
      - uclk
-     - The four mesh links with their boundary flops, input FIFOs, credit counters and message
-       framing. Write-slot free list, write side of the inbound buffers, read side of the
-       outbound buffers, outstanding-read set and pending-fill mask. Strict priority of
+     - The four mesh links with their boundary flops, input FIFOs (``dllc_mesh_in_fifo``),
+       outbound links (``dllc_mesh_out_link``), credit counters and message framing. Write-slot
+       free list, two-entry request header queue, write side of the inbound buffers, read side
+       of the outbound buffers, outstanding-read set and pending-fill mask. Strict priority of
        write-backs over memory reads on ``mesh_mrq``.
    * - ``dllc_tag_pipe``
      - mclk
-     - P0 to P4. Arbitration, the tag, state and RRIP arrays, the pending-update table, the
-       replay queue, SEC-DED check and correction of the tag entries, eight comparators, way
-       select, RRIP victim choice, the initial sweep. It contains the miss tracking
-       (``dllc_miss_track``): 16 miss entries, two eviction engines, the outbound-slot and
-       miss-id free lists, and the admission counts for the command queue and write acks.
+     - P0 to P4. Arbitration, the tag, state and RRIP arrays, the pending-update table
+       (``dllc_tag_pending``), the replay queue (``dllc_tag_replay``), SEC-DED check and
+       correction of the tag entries (``dllc_secded32_*``), eight comparators, way select, RRIP
+       victim choice, the initial sweep, the admission counts for the command queue and write
+       acks. It contains the miss tracking (``dllc_miss_track``): 16 miss entries, two eviction
+       engines, and the outbound-slot and miss-id free lists.
    * - ``dllc_bank_sched``
      - mclk
-     - Command queue of ``CMD_QUEUE_DEPTH`` entries (default 32, accepted 24 to 48) with an age
-       matrix, 16 bank state machines and timers, channel timers, refresh, the initial wait and
-       PREA, the probe of queued ways. S0 and S1.
+     - Command queue of ``CMD_QUEUE_DEPTH`` entries (24, accepted 24 to 48) with an age
+       matrix, bank state and timers (``dllc_sched_timer``), channel timers, refresh, the
+       initial wait and PREA, the probe of queued ways. S0 and S1.
    * - ``dllc_dfi_path``
      - mclk
-     - Write data from the inbound buffers with SEC-DED encode per 64 bits and error injection.
-       Read data with correction per 64 bits into the outbound buffers, read return order,
-       poison, fill copies, error events. Pushes response and write-back headers.
+     - Write data from the inbound buffers with SEC-DED encode per 64 bits
+       (``dllc_ecc_encode``) and error injection. Read data with correction per 64 bits
+       (``dllc_ecc_correct``) into the outbound buffers, read return order, poison, fill
+       copies, error events. Pushes response and write-back headers and freed write slots.
    * - ``dllc_ahb_regs``
-     - hclk
-     - AHB-Lite slave, the registers, error counters, interrupt. The configuration copy to mclk
-       and the error-event transfer from mclk.
+     - hclk, mclk
+     - AHB-Lite slave, the registers, interrupt. The configuration copy to mclk. On the mclk
+       side, the error counters and last error location, sent to hclk as snapshots.
    * - ``dllc_occ``
      - mclk, uclk
      - One on-chip clock controller at each fast clock root.
@@ -104,11 +109,71 @@ Units
        (ICGx1), ``dllc_clock_mux``, ``dllc_sync`` (two flops), ``dllc_reset_sync``,
        ``dllc_async_fifo`` (Gray pointers).
 
-``CMD_QUEUE_DEPTH`` is the sizing parameter. The first estimate by unit is mesh port 8,000
+``CMD_QUEUE_DEPTH`` is the sizing parameter. The first estimate by unit was mesh port 8,000
 cells, tag pipeline 10,000, miss tracking 5,000, scheduler 15,000 at depth 32 (about 350 cells
 an entry), DFI path 7,000, register port 3,000 and clocking 300, with hold buffers at the macro
-inputs on top. After the first synthesis the depth is set within 24 to 48 to come nearest
-50,000 cells, and the outline is then fixed from the synthesized area.
+inputs on top. The first synthesis gave about 66,000 cells at depth 32, with most of the excess
+in the tag pipeline and in the top level, whose crossing FIFOs keep their storage in flops (the
+run record "Cell counts by unit" has the split). No depth in the accepted range reaches 50,000,
+so the depth is set to 24, the smallest, which comes nearest. The outline is fixed from the
+synthesized area (see Floorplan).
+
+
+Mesh port
+=========
+
+Inbound
+-------
+
+Each inbound channel has a boundary register and a four-beat input FIFO. The slice takes the
+header fields from beat 0, including a fill's id and poison, and the write-slot field of a read
+header is don't-care. A request leaves its FIFO only when the two-entry local header queue has
+room and, for a write, a write slot is free. The header takes its queue entry with beat 0 and
+is pushed into ``reqh`` once its last beat is in the inbound buffer's write register, so the
+push lands at the earliest on the same uclk edge as the buffer write of that beat. A fill
+notice goes into ``filln`` the same way. The mclk side sees either entry only after the Gray
+pointer has crossed, by which time the data is in the buffer.
+
+The write slot for the next write is chosen from the previous cycle's free list, which keeps the
+priority encoder off the request path. This is safe because two write allocations are at least
+two uclk cycles apart.
+
+A fill cut by a transaction reset between its beats needs no drop state of its own. Its id is
+still outstanding, so the pending-fill mask set by the reset covers the remaining beats (see
+Resets).
+
+Outbound
+--------
+
+Each outbound link carries a one-beat source and a two-beat source whose data sits in the
+outbound buffer (``ackh`` and ``rsph`` on ``mesh_rsp``, ``mrqh`` and ``wbh`` on ``mesh_mrq``).
+On ``mesh_rsp`` the two sources alternate. On ``mesh_mrq`` write-backs have strict priority
+over memory reads. The two links share the buffer's read port and alternate when both want it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Outbound beat
+   * - m
+     - a credit pulse is on ``mesh_*_credit``
+   * - d
+     - the beat is decided against a credit (the credit of cycle m at the earliest in d = m + 1)
+       and, for a data beat, the outbound buffer is read
+   * - d + 1
+     - buffer data in the stage register
+   * - d + 2
+     - beat on the link
+   * - d + 3
+     - for the second beat, the slot is offered on ``ofree``
+
+A credit pulsed in cycle m can therefore carry a beat in cycle m + 3, and four credits sustain
+one beat a cycle when the mesh stop returns a credit in the cycle after it takes a beat. A beat
+once decided always goes out, even if a transaction reset arrives before it reaches the link.
+The slot of a message cut that way is not returned, because the release flags are reset with the
+transaction state. ``mesh_*_data`` is zero on write acks, memory reads, finishing beats and idle
+cycles, and ``mesh_mrq_id`` is 0 on write-backs.
 
 
 Tag pipeline and scheduler
@@ -138,26 +203,32 @@ without contention, from its P0 slot to its first DRAM command at the PHY.
      - P2 check
      - SEC-DED syndrome of each of the eight way entries. Tag compare on the raw bits. The
        newest pending row of the set replaces the macro data. Line select of the valid and dirty
-       bits at the state macros.
+       bits at the state macros. Scheduler probe driven with the set.
    * - 3
      - P3 decide
-     - Hit or miss, hazard match against miss entries, eviction engines and the replay queue,
-       victim choice and new RRPV, resource checks (outbound slot, miss id), command formed.
-       A request that must wait is squashed here.
+     - The state row posted by the pass in P4 replaces the one from P2. Hit or miss, hazard
+       match against miss entries, eviction engines and the replay queue, victim choice and new
+       RRPV, resource checks (outbound slot, miss id, eviction engine, pending-update table),
+       command formed. A request that must wait is squashed here. At the end of the cycle the
+       tag and state rows enter the pending-update table, and the miss, eviction and replay
+       entries are written, so the next lookup's P3 sees them.
    * - 4
      - P4 commit
-     - Command inserted into the queue with its eligibility computed alongside. Tag, state and
-       RRIP updates posted. Write ack, memory read or replay pushed.
+     - Command inserted into the queue with its eligibility computed alongside. RRIP row
+       written. Write ack or memory read pushed.
    * - 5
      - S0 pick
-     - Scheduler picks the command and updates the bank and channel timers in the same cycle.
+     - Scheduler picks the command.
    * - 6
      - S1 issue
-     - Command in the DFI output register, at the PHY.
+     - Command in the DFI output register, at the PHY. Bank and channel timers load from it.
 
-Tag check to command is six cycles without contention, against a limit of eight. An
-assertion in the RTL counts from P0 to the DFI command of an uncontended request. The DFI data
-follows the column command by ``t_wl`` or ``t_rl`` as given in the interface specification.
+Tag check to command is six cycles without contention, against a limit of eight. Every pass
+reaches the queue in P4 exactly four cycles after P0, which an assertion in the tag pipeline
+checks. A command that finds its bank ready (a row hit, an activate to a precharged bank or a
+precharge) reaches the PHY two cycles after insertion, because its eligibility is computed in
+P4. The DFI data follows the column command by ``t_wl`` or ``t_rl`` as given in the interface
+specification.
 
 Arbitration at P0
 -----------------
@@ -165,7 +236,8 @@ Arbitration at P0
 P0 picks, in this order:
 
 #. the initial sweep, which owns P0 until all 512 sets are written;
-#. a tag repair (a corrected entry, or an uncorrectable entry written invalid);
+#. a pending update that holds a tag repair (a corrected entry, or an uncorrectable entry
+   written invalid);
 #. a pending update, when the table holds two or more waiting entries or the oldest has waited
    four cycles;
 #. a fill notice from ``filln``;
@@ -173,12 +245,27 @@ P0 picks, in this order:
 #. a new request from ``reqh``;
 #. any other pending update.
 
-Updates that wait a little merge with later updates to the same row, which is what keeps a
-sequential write stream at the DRAM rate. A fill notice behaves like a lookup of its set. A new
-request or replay is admitted only when the command queue, the write-ack FIFO (``ackh_free``),
-the replay queue and the pending-update table each have room for the worst case of every
-operation already in P1 to P4 plus this one. The eviction engines reserve their queue entries in
-the same count. Requests therefore never need to be dropped after P0.
+The table chooses the update for a P0 slot a cycle ahead, and in that slot P0 takes nothing
+else. Updates that wait a little merge with later updates to the same row, which is what keeps
+a sequential write stream at the DRAM rate. A fill notice behaves like a lookup of its set.
+
+Admission is checked in P0 for three resources:
+
+* the command queue must hold one free entry for every pass in P1 to P4, one for this pass, and
+  one for every dirty line the eviction engines have still to queue (``cq_free`` against the
+  sum);
+* the write-ack FIFO (``ackh_free``) must have room for every write in P1 to P4 and this one;
+* the replay queue must have room for every new request in P1 to P3 and this one.
+
+One entry a pass is enough because a pass queues at most one command. The write-backs come from
+the eviction engines, which are counted separately. The pending-update table is checked in P3
+instead, against the rows that pass would open, and a pass without room is squashed and
+replays. Requests therefore never need to be dropped after P0.
+
+An eviction engine queues its write-backs only in cycles when P4 inserts nothing and the queue
+has room for every pass in P1 to P3 plus one. If an engine has waited three cycles for that,
+P0 stops taking new requests from ``reqh`` until the engine gets its slot. Fills and replays
+are still taken.
 
 Pending-update table
 --------------------
@@ -193,6 +280,13 @@ macro in the same cycle as the write therefore still sees the new row. Updates t
 into the entry while it waits. Once the entry has taken its P0 slot, a later update to the same
 row opens a new entry, because merging into a row that is already being written would lose it.
 
+A row posted by P3 enters the table at the end of that cycle, so the lookup one cycle behind it
+has already left P2 without it. P3 makes up for this. A state row that the pass now in P4
+posted for the same set replaces the row the lookup brought from P2, and a tag row posted for
+the same set squashes the lookup, which replays at once. The second case is rare, and handling
+it this way keeps a tag compare out of P3. The way that the pass in P4 queued a command or a
+memory read for is also taken out of the victim choice.
+
 RRIP updates do not go through the table. A lookup can miss an RRIP write of the last three
 cycles and then picks its victim from slightly older replacement state. This is harmless,
 because the rules that make a way eligible as a victim do not depend on RRIP.
@@ -202,24 +296,28 @@ Replay
 
 A request squashed in P3 goes into an eight-entry replay queue with the reason it waits:
 
-* its line has a miss outstanding (until the fill notice has passed P4);
-* its set is under eviction (until every dirty line has been read out);
+* a miss is outstanding for its set and column, whatever the tag (until the fill has passed
+  P3);
+* its set is under eviction (until every write-back of the victim has left the slice);
 * an older request to the same line is waiting in the replay queue or is being squashed ahead of
   it in the pipeline;
-* no outbound slot, miss id or eviction engine is free, or every way allowed for allocation is
-  busy;
-* a correctable tag error was found in its set (replay at once, after the repair).
+* no outbound slot, miss id or eviction engine is free, the pending-update table has no room,
+  or every way allowed for allocation is busy (retried every eight cycles);
+* a correctable tag error was found in its set, or the pass ahead posted a tag row for its set
+  (replay at once).
 
-An entry may replay when its reason has cleared and no older entry for the same line is still
-waiting. Requests to one line therefore take effect in the order in which they first entered
-P0, and that is the order in which they arrived on ``mesh_req``.
+An entry keeps its place while it passes the pipeline again and is released only when the pass
+completes in P3. An entry may replay when its reason has cleared and no older entry for the
+same line is still waiting. Requests to one line therefore take effect in the order in which
+they first entered P0, and that is the order in which they arrived on ``mesh_req``.
 
 Victim choice
 -------------
 
 A way is eligible as a victim when ``WAY_MASK`` allows it, no miss is outstanding in it, no
-eviction engine holds it, and the scheduler probe reports no queued command to its bank and row.
-The probe is driven with the set in P1 or P2 and answers one cycle later. Among eligible ways
+eviction engine holds it, the scheduler probe reports no queued command to its bank and row, and
+the pass in P4 has not queued a command or memory read to it. The probe is driven with the set
+in P2, counts the entry being inserted in that cycle, and answers in P3. Among eligible ways
 the lowest-numbered invalid way is taken. Otherwise the RRIP choice is the lowest-numbered
 eligible way with the largest RRPV, and the RRPV of every way in the set is raised by 3 minus
 that value. A hit sets the way's RRPV to 0, a new sector gets 2, and the sweep writes 3. If no
@@ -229,38 +327,52 @@ ways still hit.
 Tag errors
 ----------
 
-A way entry with a non-zero syndrome squashes the lookup, because the compare runs on the raw
-bits and a single-bit error could make a tag match falsely. A correctable entry is written back
-corrected, counted and flagged, and the lookup replays once. An uncorrectable entry, or one
-still wrong after its replay, is written invalid with a correct code, counted and flagged.
-Only that way is removed from the match, and the other seven ways decide hit or miss as usual.
-The dirty lines of the sector in that way are lost, and later reads of them return main
-memory's copy.
+A way entry with a single-bit error squashes the lookup, because the compare runs on the raw
+bits and a flipped bit could make a tag match falsely. The entry is written back corrected,
+counted and flagged, and the lookup replays once. An entry with a double-bit error, or one still
+wrong on the replay, is written invalid with a correct code in the same pass, counted and
+flagged. Only that way is removed from the match, and the other seven ways decide hit or miss
+as usual. The dirty lines of the sector in that way are lost, and later reads of them return
+main memory's copy.
+
+A fill whose way was written invalid in the meantime still issues its ``WRITE_FILL``, because
+that is the only command that answers the read that missed. The line lands in a way that no tag
+names, which is harmless because the way stays out of the victim choice until the miss entry is
+released and a new sector clears its state bits.
 
 Scheduler
 ---------
 
-The scheduler keeps an open-page policy. Each entry's eligibility is prepared a cycle ahead
-from its bank, row hit and age, and qualified in the pick cycle by registered per-bank ready
-bits, by registered channel timers (column spacing, ``t_rrd``, ``t_faw``, read-to-write and
-write-to-read turnaround) and by the bank and command class picked in the last cycle. A column
-command picked in one cycle blocks every column command in the next, and an activate blocks
-every activate. The oldest eligible row hit goes first, then the oldest eligible command.
-Commands to one DRAM location (bank, row and column) keep their queue order.
+The scheduler keeps an open-page policy. Each entry's eligibility (column, activate or
+precharge) is registered a cycle ahead from its bank state, the per-bank timers and the
+registered channel timers (column spacing, ``t_rrd``, ``t_faw``, read-to-write and
+write-to-read turnaround). The command picked two cycles back is not yet in the timers, so its
+bank and the commands it times are held off in that step. In the pick cycle, a column command or
+single-bank precharge picked in the last cycle blocks every column command and precharge, and an
+activate blocks every activate. The oldest eligible command goes first, with no priority for row
+hits. A bank with a row conflict queued serves at most 8 more row hits and then precharges.
+Commands to one DRAM location (bank, row and column) keep their queue order, because each entry
+points at the previous entry for its location and is not eligible until that one has issued.
+``t_wl`` below 2 is treated as 2.
 
-Refresh is postponed while commands are queued, up to eight owed, and issued at once when the
-queue is empty. At eight owed, new activates stop, the scheduler precharges with PREA once the
-bank timers allow it, and issues REF.
+``cq_free`` counts an entry free one cycle after its column command is picked, so it can be
+one low but never above the true count. A new entry's slot is chosen a cycle ahead among the
+entries that ``cq_free`` counts.
+
+Refresh is owed every ``t_refi`` and postponed while commands are queued. It starts when the
+queue is empty with at least one owed, or when 7 are owed with the queue busy. The scheduler
+then holds the queue, waits until every bank's precharge timers allow it, issues PREA, waits
+``t_rp``, issues REF and holds the queue for ``t_rfc``. It issues further REFs, ``t_rfc`` apart,
+for as long as the same rule still asks for one. The interval count starts when the scheduler
+reports ready, and refreshes owed before a transaction reset are lost.
 
 After every transaction reset the bank state is unknown, because the DRAM is not reset with the
 slice. The scheduler issues only NOP until ``dfi_init_complete`` is high and it has counted
-max(``t_rc``, ``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rtp``, ``t_rfc``) cycles from the release
-of the transaction reset, compared against the current configuration so that a copy arriving
-during the wait extends it. It then issues one PREA and reports ready. No ACT comes before that
-PREA. The refresh count starts at zero at the PREA.
-
-The timing closes at a depth of 48, the largest accepted, so the depth chosen for area never
-changes the pick loop.
+max(``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rc``, ``t_rfc``) cycles from the release of the
+transaction reset. That count must follow the current configuration, so that a copy arriving
+during the wait extends it. ``t_rtp`` is not in the maximum, because it is always shorter than
+``t_ras``. The scheduler then issues one PREA and reports ready ``t_rp`` - 1 cycles later. No
+ACT comes before that PREA.
 
 
 Memories
@@ -331,13 +443,23 @@ Way w sits at bits [32(w mod 4) + 31 : 32(w mod 4)] of its macro's 128-bit row.
    * - [25]
      - spare
      - written 0
-   * - [31:26]
+   * - [30:26]
      - check
-     - (32,26) SEC-DED over bits [25:0]
+     - Hamming check bits, bit 26 + j at position 2^j
+   * - [31]
+     - parity
+     - XOR of bits [30:0], so the whole entry has even parity
+
+The code is the (32,26) extended Hamming code. Data bit i sits at the i-th Hamming position that
+is not a power of two (3, 5, 6, 7, 9 and so on), and each check bit is the XOR of the data bits
+whose position has that bit set. The syndrome is the overall parity with the XOR of the
+positions of all set bits. Parity 1 is a single error at the position given (0 is the parity
+bit), and parity 0 with a non-zero position is a double error. An all-zero entry is a valid
+codeword with the valid bit clear.
 
 The macros power up with unknown content, so nothing may look up a set before the sweep has
-written it. The sweep writes every entry invalid with a correct
-code, clears every state row and writes RRPV 3 into every way, one set per cycle.
+written it. The sweep writes zero rows into the tag and state macros, which makes every entry
+invalid with a correct code, and writes RRPV 3 into every way, one set per cycle.
 
 State row
 ---------
@@ -375,9 +497,9 @@ Line-data buffers
      - Allocation
    * - Inbound
      - {region, slot[3:0], beat}
-     - Region 0 holds write data, slots from a free list in uclk, freed through ``wfree`` once
-       the DRAM write has read them. Region 1 holds fills, slot = miss id, reused once the fill
-       has been read out and the id is not masked.
+     - Region 0 holds write data, slots from a free list in uclk, freed through ``wfree`` when
+       beat 1 of the DRAM write has been read and is in the data stage. Region 1 holds fills,
+       slot = miss id, reused once the fill has been read out and the id is not masked.
    * - Outbound
      - {oslot[4:0], beat}
      - Slots from a free list in mclk (miss tracking), taken when a DRAM read or a fill copy is
@@ -385,16 +507,22 @@ Line-data buffers
 
 Beat 0 holds bytes 0 to 31 of the line and beat 1 bytes 32 to 63. The single inbound write port
 takes one beat a uclk cycle and alternates between the request and fill FIFOs when both hold
-data. A request leaves its FIFO only when ``reqh`` has room and, for a write, a write slot is
-free, so a full slice backs up into credits and loses nothing. Every miss owns its fill slot
-from the moment its memory read is queued, so the fill FIFO always drains.
+data. A request leaves its FIFO only when the header queue has room and, for a write, a write
+slot is free, so a full slice backs up into credits and loses nothing. Every miss owns its fill
+slot from the moment its memory read is queued, so the fill FIFO always drains.
+
+The outbound buffer's single write port belongs to the read returns from the PHY. A fill is
+copied to its outbound slot as its beats pass for the DRAM write, and a beat that loses the port
+to a read return is marked and read again from the fill slot later, in a cycle when neither the
+DRAM write nor a read return needs a buffer port. There is no read-beat queue, so nothing can
+overflow. The response header goes out with whichever copy of the fill completes the line.
 
 Command queue entry
 -------------------
 
 The tag pipeline inserts one entry a cycle in P4 with op (0 RD, 1 WR), bank[3:0], row[7:0],
 col[4:0] and a 20-bit payload that the scheduler hands back unchanged with the column command.
-``cq_free`` is a registered count of free entries.
+``cq_free`` is a registered count of free entries (see Scheduler for its lag).
 
 .. list-table::
    :header-rows: 1
@@ -424,12 +552,16 @@ col[4:0] and a 20-bit payload that the scheduler hands back unchanged with the c
 Miss tracking
 -------------
 
-Each of the 16 miss entries holds its line address, way and the id of the read that missed. An
-entry is released when the data path reports that its fill slot has been read out
-(``fill_read_valid``). Each of the two eviction engines holds the victim's tag, set, way, dirty
-mask and a count of lines read out (``evict_read_valid``). An engine inserts one READ_WRITEBACK
-command per dirty line in cycles when P4 inserts nothing, with an outbound slot for each. The
-eviction ends, and the set is released, when the count reaches the number of dirty lines.
+Each of the 16 miss entries holds its set, column, way and the id of the read that missed, and
+the hazard check matches on set and column. A miss stops being a hazard when its fill commits
+in P3, and the entry and its id are released when the data path reports that the fill slot has
+been read out (``fill_read_valid``). Each of the two eviction engines holds the victim's tag,
+set, way and dirty mask. An engine inserts one READ_WRITEBACK command per dirty line (see
+Arbitration at P0), with an outbound slot for each, and counts the write-backs it has queued
+against the slots that come back on ``ofree``. The eviction ends, and the set is released, when
+every dirty line is queued and every one of those slots has come back. Ending it when the data
+is read out of DRAM would let a later memory read of a line leave ahead of its write-back (see
+"Design review", item MS3).
 
 The data path builds a write-back address as {tag, set, ``SLICE_ID``, column}. Memory reads
 carry the line address as it arrived on ``mesh_req``.
@@ -471,15 +603,25 @@ Data protection
 ===============
 
 Line data carries a (72,64) SEC-DED code per 64-bit word, four words and 32 check bits a beat.
-A read with a single-bit error in a word is corrected and counted. A read with an uncorrectable
-word is sent on with poison set, on a response or a write-back, and counted. A fill with poison
-answers its read with poison set and is written to DRAM with check bits 0 and 1 of every word
-inverted, so that the next read decodes every word as uncorrectable and the mark survives. A
-write from the mesh always writes a clean line.
+The code (a Hsiao code, every column of odd weight) is defined in the interface specification,
+because its check bits are visible on the PHY port. A read with a single-bit error in a word is
+corrected and counted. A read with an uncorrectable word is sent on with poison set, on a
+response or a write-back, and counted. A fill with poison answers its read with poison set and
+is written to DRAM with check bits 0 and 1 of every word inverted. The syndrome 0x03 matches no
+column, so the next read decodes every word as uncorrectable and the mark survives. A write from
+the mesh always writes a clean line.
 
-Error events reach the register port as described in the interface specification. The error
-injection control flips data bits after encoding, one bit for a single error and two for a
-double.
+The read path checks in two stages, syndrome and then correction, and reports one event per
+line after beat 1. An uncorrectable word in either beat makes the line a UE and hides any
+corrected words, so a line gives at most one event. A poisoned fill goes around the check and is
+never counted. Error events reach the register port as described in the interface
+specification. The error injection control flips data bits after encoding, one bit for a single
+error and two for a double.
+
+The read command FIFO has 24 entries. Reads issue at most every other cycle, so it covers
+``t_rl`` plus PHY latency up to 46 cycles, well above the 31 that the interface allows. Writes
+wait in an eight-entry FIFO for ``t_wl`` - 2 cycles and then read the inbound buffer. ``t_wl``
+and ``t_rl`` below 2 are treated as 2.
 
 
 Crossings
@@ -500,12 +642,14 @@ the faster clock, and data held by a handshake gets one of two periods of the re
    * - ``reqh``
      - uclk to mclk
      - 8
-     - asynchronous FIFO of {opcode, line address, req_id, wslot}
+     - asynchronous FIFO of {opcode, line address, req_id, wslot}, pushed from the two-entry
+       header queue at the earliest on the edge that writes the last beat into the inbound
+       buffer
    * - ``filln``
      - uclk to mclk
      - 16
-     - asynchronous FIFO of {fill id, poison}, pushed when the last beat of a fill is in the
-       inbound buffer
+     - asynchronous FIFO of {fill id, poison}, pushed at the earliest on the edge that writes
+       the last beat of the fill into the inbound buffer
    * - ``wfree``
      - mclk to uclk
      - 16
@@ -536,7 +680,7 @@ the faster clock, and data held by a handshake gets one of two periods of the re
      - through the two-clock register files, read only after the header or slot number that
        names the entry has crossed
    * - Slice ready
-     - mclk to uclk, mclk to hclk
+     - mclk to uclk
      - 
      - two-flop synchronizer of a level
    * - Pending-fill mask
@@ -550,11 +694,14 @@ the faster clock, and data held by a handshake gets one of two periods of the re
    * - Configuration
      - hclk to mclk
      - 
-     - four-phase request and acknowledge, data held while the request is high
-   * - Error events, inject done
+     - toggle request and acknowledge, the whole register set held from the toggle until the
+       acknowledge returns
+   * - Error snapshot
      - mclk to hclk
      - 
-     - four-phase request and acknowledge carrying increments, data held
+     - toggle request and acknowledge that runs continuously, carrying the four error counts,
+       ``ERR_SET``, the new ``STATUS`` events, the inject done events and slice ready, held from
+       the toggle until the acknowledge returns
    * - Resets
      - each pin to its domains
      - 
@@ -569,10 +716,11 @@ the faster clock, and data held by a handshake gets one of two periods of the re
      - case analysis, no exception
 
 ``rsph`` and ``wbh`` cannot overflow because each entry holds one of the 32 outbound slots, and
-``mrqh`` holds one of the 16 miss ids. The uclk side sends a write-back ahead of any memory read
-that is waiting at the same time. A memory read for a line is pushed at least five mclk cycles
-after the last write-back of the same line, because requests to a set wait for its eviction, so
-the write-back is always visible in uclk first and leaves first.
+``mrqh`` holds one of the 16 miss ids. A memory read of a line can only be queued after the
+eviction of its sector has ended, which is after every write-back of that sector has left the
+link and returned its slot on ``ofree``. The order on ``mesh_mrq`` therefore does not depend on
+the two FIFOs crossing in step. The uclk side still sends a write-back ahead of any memory read
+that is waiting at the same time.
 
 
 Clocks and modes
@@ -723,14 +871,16 @@ Link framing and the pending-fill mask
 
 The link framing, the input FIFOs and the credit counters are reset by ``uclk_rst_n`` alone, and
 the chip resets the mesh stop's state for this port with the same pin, so the two ends always
-agree on credits and message boundaries. If the transaction reset hits between beat 0 and beat 1
-of an outbound two-beat message, the link finishes the message with beat 1 (when it has a
-credit), ``last`` and poison set and data zero. If beat 0 of an inbound two-beat message has
-left its FIFO when the transaction reset hits, the link discards the following beats of that
-message up to and including ``last``.
+agree on credits and message boundaries. A beat already decided when the transaction reset
+reaches uclk still goes out. If the reset hits between beat 0 and beat 1 of an outbound
+two-beat message, the link finishes the message with beat 1 (when it has a credit), ``last``
+and poison set and data zero. If beat 0 of an inbound write has left its FIFO when the
+transaction reset hits, the link discards the following beats of that message up to and
+including ``last``. A fill cut the same way is discarded through the pending-fill mask, because
+its id is still outstanding.
 
 The uclk side keeps the set of miss ids with a memory read sent and no last fill beat received.
-When the transaction reset is asserted by ``mclk_rst_n`` while ``uclk_rst_n`` is high, the
+While the transaction reset is asserted by ``mclk_rst_n`` and ``uclk_rst_n`` is high, the
 pending-fill mask takes that set. A fill for a masked id is discarded with its credits returned,
 also during the reset, and its bit clears on its last beat. The mask reaches mclk bit by bit
 through synchronizers, and the miss tracking never allocates a masked id. Every ``uclk_rst_n``
@@ -755,9 +905,10 @@ cleared. The mclk configuration copy is kept. The DRAM sequence after release is
 ``mclk_rst_n``.
 
 ``hclk_rst_n`` alone returns every register to its default and loses an AHB transfer in
-progress. The mclk copy of the configuration stays as it was until the next register write,
-which copies the whole register set (so software must rewrite every register it had changed).
-Error events that cross during the reset are lost from the counters. Mesh and DFI traffic go on.
+progress. The mclk copy of the configuration stays as it was until the next write that starts a
+copy (interface specification, Configuration and error timing), which copies the whole register
+set, so software must rewrite every register it had changed. Error events that cross during the
+reset are lost from the counters. Mesh and DFI traffic go on.
 
 Both ``mclk_rst_n`` and ``uclk_rst_n`` together do both of the above. Only the register port
 keeps its state.
@@ -772,10 +923,11 @@ other side. A low pulse of length L contains at least floor(L / T) rising edges 
 period T whatever its phase, so three edges need L > 3T. We then round up.
 
 ``mclk_rst_n`` reaches the mclk synchronizers (three edges need 3.3 ns), the uclk transaction
-synchronizer (2.7 ns) and the two mclk-to-hclk handshakes. A handshake cut by the reset returns
-to idle when the hclk side has seen the mclk request drop (two synchronizer edges and one to
-act, 3 x 4 ns = 12 ns) and the mclk side has seen the hclk acknowledge drop (3.3 ns), so 15.3 ns
-in all. We set 16 ns.
+synchronizer (2.7 ns) and the mclk ends of the two toggle handshakes with hclk, which it forces
+to 0. The snapshot handshake may restart only after the hclk side has followed that 0 with its
+acknowledge (two synchronizer edges and one to act, 3 x 4 ns = 12 ns) and the mclk side has
+taken the acknowledge (3.3 ns), otherwise a new snapshot could change while hclk still captures
+the old one. That is 15.3 ns in all, and we set 16 ns.
 
 ``uclk_rst_n`` reaches the uclk synchronizers (2.7 ns) and the mclk transaction synchronizer
 (3.3 ns). It must also outlast the longest memory read, because the mesh stop discards this
@@ -784,8 +936,8 @@ not arrive after it. The longest memory read, from the last beat of a read on ``
 the last beat of its fill at the mesh stop, is a parameter of the chip. We assume 2 us, and the
 integrator must confirm it. The minimum is that figure.
 
-``hclk_rst_n`` reaches only the hclk synchronizer (12 ns for three edges) and the two
-handshakes, which return to idle in 3 hclk cycles on the hclk side plus 3 mclk cycles on the
+``hclk_rst_n`` reaches only the hclk synchronizer (12 ns for three edges) and the hclk ends of
+the two handshakes, which settle in 3 hclk cycles on the hclk side plus 3 mclk cycles on the
 other (15.3 ns). We set 16 ns.
 
 .. list-table::
@@ -886,6 +1038,12 @@ utilization, counted as macro and cell area over core area, the core is (19,007 
 and the height 275.2 um. If the cells come out 10% smaller (6,750 um2), the core is 169.5 um by
 271.3 um. The outline is fixed at RTL freeze from the synthesized cell area by the same
 formula. Core and die coincide in these figures, and pins sit on the die edge.
+
+The first synthesis has 10,001 um2 of standard cells at depth 32 (run record "Cell counts by
+unit"). The same formula then gives (19,007 + 10,001) / 0.56 = 51,800 um2, a core of 179.9 um by
+287.9 um. The synthesis at depth 24 falls between the two, so the band and row figures below
+are lower bounds. The extra width goes to the center column and the extra height to the north
+and south bands.
 
 The long sides face east and west, so that the 84 um macros stack two high (168 um) in a middle
 band with room for logic above and below: (275.2 - 168) / 2 = 53.6 um each at the first
@@ -1051,6 +1209,10 @@ register. The runs are ``test=basic``, ``test=collisions``, ``test=evict``, ``te
 ``test=occ`` and ``test=workload``. The workload run prints ``FIGURE dram_lines_per_kcycle N``
 as defined in the interface specification, and goes on to mixed traffic for the power activity.
 
-Two Murphi models check the ordering rules before the tag pipeline RTL is written: a message
-model (one requester, one memory, two lines in one set, one way, and a reset of each domain)
-and a cycle model of the pipeline with all its tables. None of these runs exist yet.
+None of the testbench runs has passed yet, because the testbench is still being brought up.
+
+Two Murphi models check the ordering rules: a message model (one requester, one memory, two
+lines in one set, one way, and a reset of each domain) and a cycle model of the pipeline with
+all its tables. Both ran to completion with no error (5,428,396 and 22,614,382 states), and
+every planted fault gives a counterexample. "Design review" (Model findings) lists what they
+found, what each model leaves out, and the bench case planned for each counterexample.
