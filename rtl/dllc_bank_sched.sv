@@ -72,7 +72,6 @@ module dllc_bank_sched #(
   localparam logic [2:0] CMD_REF  = 3'd6;
 
   typedef enum logic [2:0] {
-    SEQ_BOOT,
     SEQ_INIT_WAIT,
     SEQ_INIT_RP,
     SEQ_IDLE,
@@ -98,6 +97,9 @@ module dllc_bank_sched #(
     longest_comb = t_rfc;
     if (10'(t_ras) > longest_comb) begin
       longest_comb = 10'(t_ras);
+    end
+    if (10'(t_rtp) > longest_comb) begin
+      longest_comb = 10'(t_rtp);
     end
     if (10'(t_rc) > longest_comb) begin
       longest_comb = 10'(t_rc);
@@ -312,6 +314,7 @@ module dllc_bank_sched #(
   logic [2:0]  seq_cmd;
   logic        seq_done;
   logic        seq_near;
+  logic        init_waited;
   logic        queue_hold;
   logic        all_pre_ready;
   logic        queue_empty;
@@ -333,13 +336,8 @@ module dllc_bank_sched #(
     seq_reload = 1'b0;
     seq_load   = 10'(t_rp);
     case (seq_state)
-      SEQ_BOOT: begin
-        seq_next   = SEQ_INIT_WAIT;
-        seq_reload = 1'b1;
-        seq_load   = t_longest;
-      end
       SEQ_INIT_WAIT: begin
-        if (dfi_init_complete && seq_done) begin
+        if (dfi_init_complete && init_waited) begin
           seq_next   = SEQ_INIT_RP;
           seq_cmd    = CMD_PREA;
           seq_reload = 1'b1;
@@ -380,20 +378,28 @@ module dllc_bank_sched #(
         end
       end
       default: begin
-        seq_next = SEQ_BOOT;
+        seq_next = SEQ_INIT_WAIT;
       end
     endcase
   end
 
+  // After the reset the count runs up from the release and is compared with the live maximum,
+  // so a configuration copy that arrives during the wait still lengthens it.
   always_ff @(posedge mclk) begin
     if (!tx_rst_n) begin
-      seq_state   <= SEQ_BOOT;
+      seq_state   <= SEQ_INIT_WAIT;
       seq_count   <= '0;
+      init_waited <= 1'b0;
       sched_ready <= 1'b0;
     end else begin
-      seq_state <= seq_next;
+      seq_state   <= seq_next;
+      init_waited <= seq_count >= t_longest;
       if (seq_reload) begin
         seq_count <= seq_load;
+      end else if (seq_state == SEQ_INIT_WAIT) begin
+        if (seq_count != '1) begin
+          seq_count <= seq_count + 10'd1;
+        end
       end else if (seq_count != '0) begin
         seq_count <= seq_count - 10'd1;
       end
@@ -411,7 +417,8 @@ module dllc_bank_sched #(
     end
   end
 
-  // Refresh interval
+  // Refresh interval. A new t_refi below the running count restarts the count from it, so a
+  // shorter interval takes effect at once instead of after the old one has run out.
   assign ref_tick = sched_ready && refi_count <= 16'd1;
 
   always_ff @(posedge mclk) begin
@@ -419,7 +426,7 @@ module dllc_bank_sched #(
       refi_count <= '0;
       ref_owed   <= '0;
     end else begin
-      if (ref_tick || !sched_ready) begin
+      if (ref_tick || !sched_ready || refi_count > t_refi) begin
         refi_count <= t_refi;
       end else begin
         refi_count <= refi_count - 16'd1;

@@ -966,7 +966,8 @@ module dllc_tag_pipe #(
   end
 
   // New RRPVs. A hit goes to 0 and a new sector to 2. A sector taken by RRPV first raises every
-  // way by 3 minus the largest value.
+  // way by 3 minus the largest value. An eviction writes the raise in its own pass, because the
+  // replay that allocates the freed way finds it invalid and raises nothing.
   logic [7:0][1:0] rrpv_next;
   logic [2:0]      raised;
 
@@ -1049,7 +1050,7 @@ module dllc_tag_pipe #(
       p4_cmd        <= commit_cmd;
       p4_ack        <= go && (hit_write || alloc_write);
       p4_mrq        <= miss_start;
-      p4_rrip       <= go && lookup_go && !evict;
+      p4_rrip       <= go && lookup_go;
     end
   end
 
