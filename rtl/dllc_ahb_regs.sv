@@ -1,7 +1,8 @@
 // AHB-Lite register port and its link to mclk. The registers live in hclk and answer with zero
 // wait states, and each write of a configuration or count register sends a held copy of the
-// configuration to mclk by a toggle handshake. The error counters and event flags live in mclk,
-// which sends a held snapshot of them to hclk by a second handshake that runs all the time.
+// configuration to mclk by a toggle handshake. The mclk side counts error events and sends what
+// it counted since the last snapshot, with the event flags, by a second handshake that runs all
+// the time, and hclk adds each snapshot into the count registers.
 module dllc_ahb_regs (
   input  logic         hclk,
   input  logic         hclk_rst_n,
@@ -94,7 +95,6 @@ module dllc_ahb_regs (
   logic [25:0]      shadow_refresh;
   logic [3:0]       shadow_inject;
   logic [1:0]       shadow_arm_new;
-  logic [3:0]       shadow_clear;
   logic             shadow_resend;
 
   // error snapshot, held in mclk while the request is outstanding
@@ -172,14 +172,22 @@ module dllc_ahb_regs (
     .q     (snap_request_sync)
   );
 
-  // The snapshot is held in mclk from the request toggle until our acknowledge returns.
+  // The snapshot is held in mclk from the request toggle until our acknowledge returns. The
+  // first one after an hclk reset may repeat one taken before it, so its events and counts are
+  // dropped along with the others that met the reset.
+  logic snap_seen;
+  logic snap_take;
+
   assign snap_capture = (snap_request_sync != snap_ack);
+  assign snap_take    = snap_capture && snap_seen;
 
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
-      snap_ack <= 1'b0;
+      snap_ack  <= 1'b0;
+      snap_seen <= 1'b0;
     end else begin
-      snap_ack <= snap_request_sync;
+      snap_ack  <= snap_request_sync;
+      snap_seen <= snap_seen || snap_capture;
     end
   end
 
@@ -191,14 +199,17 @@ module dllc_ahb_regs (
   logic       config_launch;
   logic       config_written;
   logic       wanted_sync;
-  logic       wanted_seen;
   logic       resend;
   logic       resend_pending;
+  logic       resend_out;
 
   assign config_idle   = (config_ack_sync == config_request);
   assign config_done   = (config_ack_sync != config_ack_last);
   assign config_launch = config_idle && config_dirty;
-  assign resend        = wanted_sync && !wanted_seen;
+  // A resend is asked for as long as mclk wants one and none is on its way. One launched is
+  // counted until the cycle after its acknowledge, by when the want has dropped, and it is sent
+  // again if a second mclk reset took it before mclk did.
+  assign resend        = wanted_sync && !resend_pending && !resend_out;
   assign config_written = |write_select[REG_REFRESH:REG_WAY_MASK]
                        || |write_select[REG_COUNT+3:REG_COUNT];
 
@@ -229,14 +240,9 @@ module dllc_ahb_regs (
   logic [31:0]      refresh_next;
   logic [3:0][15:0] counts;
   logic [3:0][15:0] counts_next;
+  logic [3:0][15:0] count_added;
+  logic [3:0][16:0] count_sum;
   logic [3:0]       count_write;
-  logic [3:0]       count_hold;
-  logic [3:0]       count_hold_next;
-  logic [3:0]       clear_pending;
-  logic [3:0]       settle_mask;
-  logic [1:0]       settle_count;
-  logic             settle_release;
-  logic [3:0]       released;
   logic [8:0]       set_copy;
   logic [8:0]       set_next;
   logic [3:0]       bank_copy;
@@ -244,20 +250,23 @@ module dllc_ahb_regs (
 
   assign ctrl_next     = write_select[REG_CTRL] ? ahb_hwdata[3:0] : ctrl;
   assign status_next   = (status_flags & ~(write_select[REG_STATUS] ? ahb_hwdata[4:1] : 4'd0))
-                       | (snap_capture ? snap_events : 4'd0);
-  assign ready_next    = snap_capture ? snap_ready : ready_copy;
+                       | (snap_take ? snap_events : 4'd0);
   assign way_mask_next = write_select[REG_WAY_MASK] ? ahb_hwdata[7:0] : way_mask_reg;
   assign slice_id_next = write_select[REG_SLICE_ID] ? ahb_hwdata[3:0] : slice_id_reg;
   assign timing0_next  = write_select[REG_TIMING0] ? (ahb_hwdata & TIMING_MASK) : timing0;
   assign timing1_next  = write_select[REG_TIMING1] ? (ahb_hwdata & TIMING_MASK) : timing1;
   assign timing2_next  = write_select[REG_TIMING2] ? (ahb_hwdata & TIMING2_MASK) : timing2;
   assign refresh_next  = write_select[REG_REFRESH] ? (ahb_hwdata & REFRESH_MASK) : refresh;
-  assign set_next      = snap_capture ? snap_set : set_copy;
-  assign bank_next     = snap_capture ? snap_bank : bank_copy;
+  assign set_next      = (snap_take && (snap_events[0] || snap_events[2])) ? snap_set : set_copy;
+  assign bank_next     = (snap_take && (snap_events[1] || snap_events[3])) ? snap_bank : bank_copy;
+
+  // Ready reads 0 from the moment mclk asks for a fresh configuration after its reset, because
+  // the snapshot handshake is held in that reset and may still carry the old ready.
+  assign ready_next    = wanted_sync ? 1'b0 : (snap_capture ? snap_ready : ready_copy);
 
   // Arm bits {data, tag} clear on a done event from mclk. An arm written while the bit is clear
   // is sent as new, and after an mclk reset every armed bit is sent as new again.
-  assign arm_kept  = {inject[2], inject[0]} & ~(snap_capture ? snap_done : 2'd0);
+  assign arm_kept  = {inject[2], inject[0]} & ~(snap_take ? snap_done : 2'd0);
   assign arm_fresh = write_select[REG_ERR_INJECT] ? ({ahb_hwdata[2], ahb_hwdata[0]} & ~arm_kept) : 2'd0;
 
   always_comb begin
@@ -271,23 +280,19 @@ module dllc_ahb_regs (
   assign arm_new_next = ((config_launch ? 2'd0 : arm_new) | arm_fresh | (resend ? 2'b11 : 2'd0))
                       & {inject_next[2], inject_next[0]};
 
-  // A cleared count reads 0 until a snapshot taken after the clear arrives. That is the second
-  // snapshot captured after the clear is acknowledged, because the first may have left mclk
-  // before the clear got there.
-  assign count_write    = write_select[REG_COUNT+3:REG_COUNT];
-  assign settle_release = snap_capture && (settle_count == 2'd1) && !config_done;
-  assign released       = settle_release ? (settle_mask & ~clear_pending & ~(config_idle ? 4'd0 : shadow_clear))
-                                         : 4'd0;
-  assign count_hold_next = (count_hold & ~released) | count_write;
+  // count registers, saturating, and a clear keeps the events of its own cycle
+  assign count_write = write_select[REG_COUNT+3:REG_COUNT];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (count_hold_next[i]) begin
-        counts_next[i] = '0;
-      end else if (snap_capture) begin
-        counts_next[i] = snap_counts[i];
+      count_added[i] = snap_take ? snap_counts[i] : 16'd0;
+      count_sum[i]   = {1'b0, counts[i]} + {1'b0, count_added[i]};
+      if (count_write[i]) begin
+        counts_next[i] = count_added[i];
+      end else if (count_sum[i][16]) begin
+        counts_next[i] = 16'hFFFF;
       end else begin
-        counts_next[i] = counts[i];
+        counts_next[i] = count_sum[i][15:0];
       end
     end
   end
@@ -306,10 +311,6 @@ module dllc_ahb_regs (
       timing2        <= TIMING2_RESET;
       refresh        <= REFRESH_RESET;
       counts         <= '0;
-      count_hold     <= '0;
-      clear_pending  <= '0;
-      settle_mask    <= '0;
-      settle_count   <= '0;
       set_copy       <= '0;
       bank_copy      <= '0;
       err_irq        <= 1'b0;
@@ -326,17 +327,6 @@ module dllc_ahb_regs (
       timing2        <= timing2_next;
       refresh        <= refresh_next;
       counts         <= counts_next;
-      count_hold     <= count_hold_next;
-      clear_pending  <= (config_launch ? 4'd0 : clear_pending) | count_write;
-      if (config_done) begin
-        settle_mask  <= settle_mask | shadow_clear;
-        settle_count <= 2'd2;
-      end else if (snap_capture && (settle_count != 2'd0)) begin
-        settle_count <= settle_count - 2'd1;
-        if (settle_count == 2'd1) begin
-          settle_mask <= '0;
-        end
-      end
       set_copy       <= set_next;
       bank_copy      <= bank_next;
       err_irq        <= |(status_next & ctrl_next);
@@ -396,27 +386,25 @@ module dllc_ahb_regs (
       config_request  <= 1'b0;
       config_ack_last <= 1'b0;
       config_dirty    <= 1'b0;
-      wanted_seen     <= 1'b0;
       resend_pending  <= 1'b0;
+      resend_out      <= 1'b0;
     end else begin
       config_request  <= config_request ^ config_launch;
       config_ack_last <= config_ack_sync;
       config_dirty    <= (config_dirty && !config_launch) || config_written || resend;
-      wanted_seen     <= wanted_sync;
       resend_pending  <= (resend_pending && !config_launch) || resend;
+      resend_out      <= (resend_out && !config_done) || (config_launch && resend_pending);
     end
   end
 
   // The one-shot fields are reset with hclk, because mclk may take the shadow once more when our
-  // request toggle falls in reset, and must not clear or inject again then.
+  // request toggle falls in reset, and must not inject again then.
   always_ff @(posedge hclk) begin
     if (!hclk_rst_n) begin
       shadow_arm_new <= '0;
-      shadow_clear   <= '0;
       shadow_resend  <= 1'b0;
     end else if (config_launch) begin
       shadow_arm_new <= arm_new;
-      shadow_clear   <= clear_pending;
       shadow_resend  <= resend_pending;
     end
   end
@@ -451,8 +439,8 @@ module dllc_ahb_regs (
   assign config_capture = (config_request_sync != config_ack);
 
   // After an mclk reset our acknowledge restarts at 0, so we may take the held copy once more
-  // before the one we asked for. Its arms and clears are old news, so until the resend arrives
-  // only its values are used.
+  // before the one we asked for. Its arms are old news, so until the resend arrives only its
+  // values are used.
   assign config_new = config_capture && (!config_wanted || shadow_resend);
 
   always_ff @(posedge mclk) begin
@@ -530,11 +518,13 @@ module dllc_ahb_regs (
   assign tag_inject_arm  = tag_pending;
   assign data_inject_arm = data_pending;
 
-  // error counters in register order {data_ue, data_ce, tag_ue, tag_ce}
+  // Error counts since the last snapshot, in register order {data_ue, data_ce, tag_ue, tag_ce}.
+  // The totals are kept in hclk, so neither reset nor a count clear loses the other side's part.
   logic [3:0]       count_event;
   logic [3:0][15:0] error_counts;
   logic [8:0]       last_set;
   logic [3:0]       last_bank;
+  logic             snap_launch;
 
   assign count_event = {data_ue_event, data_ce_event, tag_ue_event, tag_ce_event};
 
@@ -545,8 +535,8 @@ module dllc_ahb_regs (
       last_bank    <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        if (config_new && shadow_clear[i]) begin
-          error_counts[i] <= '0;
+        if (snap_launch) begin
+          error_counts[i] <= {15'd0, count_event[i]};
         end else if (count_event[i] && (error_counts[i] != 16'hFFFF)) begin
           error_counts[i] <= error_counts[i] + 16'd1;
         end
@@ -565,7 +555,6 @@ module dllc_ahb_regs (
   logic [3:0] events_pending;
   logic [1:0] done_event;
   logic [1:0] done_pending;
-  logic       snap_launch;
 
   // status bit order {data_ce, tag_ce, data_ue, tag_ue}
   assign status_event = {data_ce_event, tag_ce_event, data_ue_event, tag_ue_event};
@@ -580,6 +569,8 @@ module dllc_ahb_regs (
 
   assign snap_launch = (snap_ack_sync == snap_request);
 
+  // The held snapshot is cleared with the request, because hclk takes it once more when the
+  // request falls in reset.
   always_ff @(posedge mclk) begin
     if (!mclk_rst_n) begin
       snap_request   <= 1'b0;
@@ -587,6 +578,8 @@ module dllc_ahb_regs (
       done_pending   <= '0;
       snap_events    <= '0;
       snap_done      <= '0;
+      snap_counts    <= '0;
+      snap_ready     <= 1'b0;
     end else begin
       snap_request   <= snap_request ^ snap_launch;
       events_pending <= (snap_launch ? 4'd0 : events_pending) | status_event;
@@ -594,16 +587,16 @@ module dllc_ahb_regs (
       if (snap_launch) begin
         snap_events  <= events_pending;
         snap_done    <= done_pending;
+        snap_counts  <= error_counts;
+        snap_ready   <= slice_ready;
       end
     end
   end
 
   always_ff @(posedge mclk) begin
     if (snap_launch) begin
-      snap_counts <= error_counts;
-      snap_set    <= last_set;
-      snap_bank   <= last_bank;
-      snap_ready  <= slice_ready;
+      snap_set  <= last_set;
+      snap_bank <= last_bank;
     end
   end
 

@@ -255,12 +255,15 @@ module dllc_dfi_path #(
   logic [255:0] port_data;
   logic [31:0]  port_check;
 
+  // The PHY is not reset with the slice and may still return reads issued before a transaction
+  // reset, so a beat is dropped when no read is owed. Those returns end within t_rl + 17 cycles
+  // of their command, long before the sweep lets a new read issue.
   always_ff @(posedge mclk) begin
     if (!tx_rst_n) begin
       port_valid <= 1'b0;
       port_beat  <= 1'b0;
     end else begin
-      port_valid <= dfi_rddata_valid;
+      port_valid <= dfi_rddata_valid && (read_count != '0);
       port_beat  <= port_beat ^ port_valid;
     end
   end
@@ -508,8 +511,8 @@ module dllc_dfi_path #(
     !write_push || write_pop || (write_count < ($bits(write_count))'(WRITE_DEPTH)));
   read_room : assert property (@(posedge mclk) disable iff (!tx_rst_n)
     !read_push || read_pop || (read_count < ($bits(read_count))'(READ_DEPTH)));
-  read_expected : assert property (@(posedge mclk) disable iff (!tx_rst_n)
-    !port_valid || (read_count != '0));
+  read_pairs : assert property (@(posedge mclk) disable iff (!tx_rst_n)
+    (read_count != '0) || !port_beat);
   copy_alone : assert property (@(posedge mclk) disable iff (!tx_rst_n)
     !(copy_valid && (write_valid || check_valid)));
   copy_once : assert property (@(posedge mclk) disable iff (!tx_rst_n)

@@ -357,6 +357,8 @@ module tb_ahb_regs;
     mclk_rst_n = 1'b0;
     repeat (20) @(negedge mclk);
     check_mclk_defaults("during mclk reset");
+    ahb_read(12'h008, value);
+    if (value[0]) fail("ready during mclk reset");
     mclk_rst_n = 1'b1;
     @(negedge mclk);
     check_mclk_defaults("just after mclk reset");
@@ -364,7 +366,8 @@ module tb_ahb_regs;
     if (way_mask !== 8'hFF || slice_id !== 4'd7 || t_wl !== 4'd5 || t_refi !== 16'h1234)
       fail("configuration not sent again after mclk reset");
     if (!tag_inject_arm) fail("tag arm not sent again after mclk reset");
-    expect_read(12'h044, 32'h0, "count after mclk reset");
+    expect_read(12'h044, 32'hFFFF, "count kept across mclk reset");
+    expect_read(12'h050, {12'd0, 4'd7, 7'd0, 9'h1A5}, "ERR_SET kept across mclk reset");
     @(negedge mclk);
     tag_inject_done = 1'b1;
     @(negedge mclk);
@@ -410,13 +413,29 @@ module tb_ahb_regs;
     expect_read(12'h004, 32'h3, "CTRL after hclk reset");
     check_defaults("after hclk reset");
     hwait(12);
+    for (int i = 0; i < 5; i++) expect_read(12'h040 + 12'(4 * i), 32'h0, "counts after hclk reset");
     if (slice_id !== 4'd7 || t_wl !== 4'd5 || t_refi !== 16'h1234) fail("mclk copy lost on hclk reset");
     if (tag_inject_arm || data_inject_arm) fail("arm after hclk reset");
     ahb_write(12'h010, 32'h2);
     hwait(12);
     if (slice_id !== 4'd2 || t_wl !== 4'd2 || t_refi !== 16'd3510)
       fail("mclk copy after the first write following hclk reset");
-    expect_read(12'h048, 32'd1, "count copied again after hclk reset");
+    expect_read(12'h048, 32'd0, "count after hclk reset and a copy");
+    mclk_pulse(data_ce_event, 1);
+    hwait(12);
+    expect_read(12'h048, 32'd1, "count after hclk reset and an event");
+
+    // a clear in the same cycle as a captured event keeps that event
+    mclk_pulse(tag_ue_event, 1);
+    do @(negedge hclk);
+    while (dut.u_snap_request_sync.meta == dut.snap_request_sync || dut.snap_counts[1] == 16'd0);
+    address_phase(12'h044, 1'b1, 3'd2);
+    @(negedge hclk);
+    go_idle();
+    ahb_hwdata = 32'h0;
+    if (!dut.snap_take || !dut.count_write[1]) fail("clear not in the cycle of the capture");
+    hwait(16);
+    expect_read(12'h044, 32'd1, "event captured with its clear");
 
     if (errors == 0) begin
       $display("PASS tb_ahb_regs");
