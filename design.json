@@ -72,13 +72,31 @@
     "top": "doradito_tb",
     "files": [
       "model/ref/doradito_ref_pkg.sv",
+      "tb/doradito_tb_pkg.sv",
+      "tb/doradito_mesh.sv",
+      "tb/doradito_dram.sv",
+      "tb/doradito_ahb.sv",
       "tb/doradito_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=basic"
+      "+test=basic",
+      "+test=evict",
+      "+test=collisions",
+      "+test=errors",
+      "+test=resets",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=dram_timing",
+      "+test=ahb",
+      "+test=saturate",
+      "+test=occ",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
@@ -97,7 +115,7 @@
   },
   "goal": {
     "figure": "dram_lines_per_kcycle",
-    "claimed": null
+    "claimed": 500
   },
   "lineage": {
     "kind": "own",

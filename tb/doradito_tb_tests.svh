@@ -1,0 +1,1449 @@
+// Tests of the slice testbench, one task per run
+
+  // sets that no earlier step of a run has touched
+  int used_sets [$];
+
+  function int fresh_set();
+    int set;
+    set = random.below(512);
+    while (set inside {used_sets}) set = random.below(512);
+    used_sets.push_back(set);
+    return set;
+  endfunction
+
+  function int fresh_set_in_bank(int bank);
+    int set;
+    set = bank + 16 * random.below(32);
+    while (set inside {used_sets}) set = bank + 16 * random.below(32);
+    used_sets.push_back(set);
+    return set;
+  endfunction
+
+  function int fresh_tag();
+    return random.range(1, 24'hFF_FFFF);
+  endfunction
+
+  function void expect_write_backs(line_addr_t lines [$], int count, string what);
+    int seen;
+    foreach (lines[k]) begin
+      seen = u_mesh.write_backs_of.exists(lines[k]) ? u_mesh.write_backs_of[lines[k]] : 0;
+      if (seen != count) fail($sformatf("%s: line %h written back %0d times, expected %0d", what, lines[k], seen, count));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------------------------
+  task test_basic();
+    line_addr_t lines [$];
+    line_addr_t sector_a [$];
+    line_addr_t sector_c [$];
+    line_addr_t placed [$];
+    line_addr_t line;
+    int tag;
+    int set;
+    int way;
+
+    u_dram.phy_latency = random.range(1, 16);
+
+    // the DRAM becomes ready after the sweep, so ready waits for it
+    power_up(1500);
+    mclk_cycles(1000);
+    expect_reg(REG_STATUS, 32'h0, 32'h1, "STATUS.ready before dfi_init_complete");
+    wait (dfi_init_complete);
+    wait_ready(5000, "bring-up");
+    reg_write(REG_SLICE_ID, random.range(1, 15));
+
+    // read misses, then hits
+    tag = fresh_tag();
+    for (int k = 0; k < 24; k++) lines.push_back(line_at(tag + k % 3, fresh_set(), random.below(32)));
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    settle_traffic("read misses");
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    settle_traffic("read hits");
+
+    // write hits, read back
+    foreach (lines[k]) write_line(lines[k]);
+    settle_traffic("write hits");
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    settle_traffic("read after write");
+
+    // write misses to absent sectors, then their neighbours miss inside a present sector
+    lines = {};
+    for (int k = 0; k < 16; k++) lines.push_back(line_at(fresh_tag(), fresh_set(), random.below(32)));
+    foreach (lines[k]) write_line(lines[k]);
+    settle_traffic("write misses");
+    foreach (lines[k]) begin
+      u_mesh.read(lines[k]);
+      u_mesh.read(lines[k] ^ 42'h1);
+    end
+    settle_traffic("line misses in present sectors");
+
+    // a dirty victim is written back, a clean one is not
+    set = fresh_set();
+    way = random.below(8);
+    reg_write(REG_WAY_MASK, 32'(1 << way));
+    tag = fresh_tag();
+    for (int k = 0; k < 8; k++) sector_a.push_back(line_at(tag, set, 3 * k));
+    foreach (sector_a[k]) write_line(sector_a[k]);
+    settle_traffic("dirty sector");
+    expect_ways(sector_a, 8'(1 << way), "single-way mask");
+    write_line(line_at(tag + 1, set, 0));
+    settle_traffic("eviction of a dirty sector");
+    expect_write_backs(sector_a, 1, "dirty victim");
+    foreach (sector_a[k]) u_mesh.read(sector_a[k]);
+    settle_traffic("reads of written-back lines");
+    tag = fresh_tag();
+    for (int k = 0; k < 4; k++) sector_c.push_back(line_at(tag, set, k));
+    foreach (sector_c[k]) u_mesh.read(sector_c[k]);
+    settle_traffic("clean sector");
+    write_line(line_at(tag + 1, set, 9));
+    settle_traffic("eviction of a clean sector");
+    expect_write_backs(sector_c, 0, "clean victim");
+
+    // a two-way mask keeps allocations in those ways
+    reg_write(REG_WAY_MASK, 32'h24);
+    set = fresh_set();
+    for (int k = 0; k < 4; k++) begin
+      line = line_at(fresh_tag(), set, random.below(32));
+      placed.push_back(line);
+      write_line(line);
+      settle_traffic("two-way mask");
+    end
+    expect_ways(placed, 8'h24, "mask 0x24");
+    expect_write_backs(placed[0:1], 1, "mask 0x24 victims");
+
+    // a zero mask acts as 0xFF, and a fresh set fills ways 0 to 7 in order
+    reg_write(REG_WAY_MASK, 32'h0);
+    set = fresh_set();
+    placed = {};
+    for (int k = 0; k < 8; k++) begin
+      line = line_at(fresh_tag(), set, k);
+      placed.push_back(line);
+      write_line(line);
+      settle_traffic("zero mask");
+      expect_ways(placed[k:k], 8'(1 << k), $sformatf("allocation %0d of a fresh set", k));
+    end
+    expect_write_backs(placed, 0, "no eviction while a way is free");
+    reg_write(REG_WAY_MASK, 32'hFF);
+
+    // mixed traffic over a few sets with more sectors than ways
+    traffic_pool(6, 11, 6);
+    traffic_write_percent = 50;
+    traffic_gap = 3;
+    traffic(1500);
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task test_evict();
+    line_addr_t victim [$];
+    line_addr_t other [$];
+    line_addr_t line;
+    int set;
+    int set_b;
+    int tag;
+    int tag_new;
+
+    u_mesh.fill_latency_min = 20;
+    u_mesh.fill_latency_max = 200;
+    bring_up(100);
+    reg_write(REG_SLICE_ID, random.range(0, 15));
+
+    // a fully dirty victim: 32 write-backs, then reads of it return them
+    set = fresh_set();
+    reg_write(REG_WAY_MASK, 32'h08);
+    tag = fresh_tag();
+    for (int k = 0; k < 32; k++) victim.push_back(line_at(tag, set, k));
+    foreach (victim[k]) write_line(victim[k]);
+    settle_traffic("fully dirty sector");
+    write_line(line_at(tag + 7, set, 5));
+    settle_traffic("eviction of 32 dirty lines");
+    expect_write_backs(victim, 1, "fully dirty victim");
+    foreach (victim[k]) u_mesh.read(victim[k]);
+    settle_traffic("reads of the victim");
+
+    // requests to the victim's lines and to other lines of the set while the eviction runs
+    tag = fresh_tag();
+    victim = {};
+    for (int k = 0; k < 32; k++) victim.push_back(line_at(tag, set, k));
+    foreach (victim[k]) write_line(victim[k]);
+    settle_traffic("second dirty sector");
+    tag_new = fresh_tag();
+    write_line(line_at(tag_new, set, 0));
+    u_mesh.read(line_at(tag_new, set, 0));
+    u_mesh.read(victim[3]);
+    write_line(victim[4]);
+    u_mesh.read(victim[4]);
+    u_mesh.read(line_at(tag_new, set, 1));
+    write_line(line_at(tag_new, set, 1));
+    settle_traffic("requests during an eviction");
+
+    // two evictions in different sets at once
+    set = fresh_set();
+    set_b = fresh_set();
+    reg_write(REG_WAY_MASK, 32'h40);
+    tag = fresh_tag();
+    victim = {};
+    other = {};
+    for (int k = 0; k < 16; k++) begin
+      victim.push_back(line_at(tag, set, 2 * k));
+      other.push_back(line_at(tag, set_b, 2 * k + 1));
+    end
+    foreach (victim[k]) write_line(victim[k]);
+    foreach (other[k]) write_line(other[k]);
+    settle_traffic("two dirty sectors");
+    write_line(line_at(tag + 1, set, 0));
+    write_line(line_at(tag + 1, set_b, 0));
+    u_mesh.read(victim[0]);
+    u_mesh.read(other[0]);
+    settle_traffic("two evictions at once");
+    expect_write_backs(victim[1:15], 1, "first of two evictions");
+    expect_write_backs(other[1:15], 1, "second of two evictions");
+
+    // back-to-back evictions in one set, each victim partly dirty
+    set = fresh_set();
+    reg_write(REG_WAY_MASK, 32'h01);
+    for (int round = 0; round < 6; round++) begin
+      tag = fresh_tag();
+      for (int k = 0; k < 5; k++) begin
+        line = line_at(tag, set, random.below(32));
+        if (random.chance(50)) write_line(line);
+        else u_mesh.read(line);
+      end
+    end
+    settle_traffic("back-to-back evictions");
+
+    // all ways: the ninth sector takes a victim chosen by RRIP
+    reg_write(REG_WAY_MASK, 32'hFF);
+    set = fresh_set();
+    victim = {};
+    for (int k = 0; k < 9; k++) begin
+      line = line_at(fresh_tag(), set, k);
+      victim.push_back(line);
+      write_line(line);
+      settle_traffic("nine sectors in eight ways");
+    end
+    for (int k = 0; k < 9; k++) u_mesh.read(victim[k]);
+    settle_traffic("reads of nine sectors");
+
+    // random traffic with many sectors per set
+    traffic_pool(3, 20, 32);
+    traffic_write_percent = 60;
+    traffic_gap = 2;
+    traffic(1500);
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task test_collisions();
+    line_addr_t line;
+    line_addr_t lines [$];
+    line_addr_t pair [$];
+    int set;
+    int tag;
+    int tag_new;
+    int way;
+
+    u_mesh.fill_latency_min = 20;
+    u_mesh.fill_latency_max = 80;
+    bring_up(100);
+
+    // write then read of one line, 0 to 6 uclk cycles apart, for a present line, an absent
+    // line of a present sector and an absent sector
+    for (int gap = 0; gap <= 6; gap++) begin
+      tag = fresh_tag();
+      set = fresh_set();
+      line = line_at(tag, set, 4);
+      u_mesh.read(line);
+      settle_traffic("line present");
+      @(posedge uclk);
+      write_line(line);
+      uclk_cycles(gap);
+      u_mesh.read(line);
+      write_line(line ^ 42'h1);
+      uclk_cycles(gap);
+      u_mesh.read(line ^ 42'h1);
+      write_line(line_at(tag + 1, fresh_set(), 2));
+      uclk_cycles(gap);
+      u_mesh.read(line_at(tag + 1, used_sets[used_sets.size() - 1], 2));
+      settle_traffic($sformatf("write then read, gap %0d", gap));
+    end
+
+    // read then write, read then read, write then write, present and missing
+    for (int round = 0; round < 4; round++) begin
+      line = line_at(fresh_tag(), fresh_set(), random.below(32));
+      if (round[0]) begin
+        u_mesh.read(line);
+        settle_traffic("present");
+      end
+      u_mesh.read(line);
+      write_line(line);
+      u_mesh.read(line);
+      u_mesh.read(line);
+      write_line(line);
+      write_line(line);
+      u_mesh.read(line);
+      settle_traffic("one-line sequence");
+    end
+
+    // requests behind a slow fill
+    line = line_at(fresh_tag(), fresh_set(), 9);
+    u_mesh.slow_fill_extra[line] = 600;
+    u_mesh.read(line);
+    uclk_cycles(20);
+    write_line(line);
+    u_mesh.read(line);
+    write_line(line);
+    u_mesh.read(line ^ 42'h2);
+    settle_traffic("requests behind a slow fill");
+
+    // a write held behind a miss while later writes reuse the write slots
+    lines = {};
+    tag = fresh_tag();
+    set = fresh_set();
+    for (int k = 0; k < 20; k++) lines.push_back(line_at(tag, set, k + 8));
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    settle_traffic("present lines");
+    line = line_at(tag, set, 1);
+    u_mesh.slow_fill_extra[line] = 1500;
+    u_mesh.read(line);
+    uclk_cycles(30);
+    write_line(line);
+    for (int round = 0; round < 3; round++) begin
+      foreach (lines[k]) write_line(lines[k]);
+    end
+    settle_traffic("write held behind a miss");
+    u_mesh.read(line);
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    settle_traffic("write held behind a miss, read back");
+
+    // two writes to one state row, 0 to 10 uclk cycles apart, then the sector is evicted
+    for (int gap = 0; gap <= 10; gap++) begin
+      set = fresh_set();
+      way = random.below(8);
+      reg_write(REG_WAY_MASK, 32'(1 << way));
+      tag = fresh_tag();
+      pair = {line_at(tag, set, 0), line_at(tag, set, 1)};
+      u_mesh.read(pair[0]);
+      u_mesh.read(pair[1]);
+      settle_traffic("clean lines");
+      @(posedge uclk);
+      write_line(pair[0]);
+      uclk_cycles(gap);
+      write_line(pair[1]);
+      settle_traffic($sformatf("writes to one state row, gap %0d", gap));
+      write_line(line_at(tag + 1, set, 7));
+      settle_traffic("eviction after writes to one row");
+      expect_write_backs(pair, 1, $sformatf("writes to one state row, gap %0d", gap));
+      u_mesh.read(pair[0]);
+      u_mesh.read(pair[1]);
+      settle_traffic("read back of one state row");
+    end
+
+    // a read hit of a clean line racing a write that would pick its sector as the victim
+    for (int gap = 0; gap <= 8; gap++) begin
+      set = fresh_set();
+      way = random.below(8);
+      reg_write(REG_WAY_MASK, 32'(1 << way));
+      tag = fresh_tag();
+      tag_new = fresh_tag();
+      line = line_at(tag, set, 12);
+      u_mesh.read(line);
+      settle_traffic("victim line present");
+      // a write to another bank first, so the read may wait on write-to-read turnaround
+      write_line(line_at(fresh_tag(), fresh_set(), 3));
+      u_mesh.read(line);
+      uclk_cycles(gap);
+      write_line(line_at(tag_new, set, 12));
+      u_mesh.read(line_at(tag_new, set, 12));
+      settle_traffic($sformatf("victim with a queued read, gap %0d", gap));
+      u_mesh.read(line);
+      settle_traffic("victim read again");
+    end
+    reg_write(REG_WAY_MASK, 32'hFF);
+
+    // one bank: different rows interleaved, and one row with different columns
+    set = fresh_set_in_bank(5);
+    lines = {};
+    tag = fresh_tag();
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(line_at(tag, set, k));
+      lines.push_back(line_at(tag, fresh_set_in_bank(5), k));
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (lines[k]) begin
+        if (random.chance(50)) write_line(lines[k]);
+        else u_mesh.read(lines[k]);
+      end
+    end
+    settle_traffic("one bank");
+
+    // buffer slots: bursts beyond 16 write slots and 32 outbound slots, with slow rsp credits
+    u_mesh.credit_delay_max = 12;
+    lines = {};
+    tag = fresh_tag();
+    set = fresh_set();
+    for (int k = 0; k < 32; k++) lines.push_back(line_at(tag, set, k));
+    foreach (lines[k]) write_line(lines[k]);
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    foreach (lines[k]) write_line(lines[k]);
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    settle_traffic("slot reuse");
+    u_mesh.credit_delay_max = 0;
+
+    // random traffic on few lines, so requests meet all the time
+    traffic_pool(2, 10, 3);
+    traffic_write_percent = 50;
+    traffic_gap = 0;
+    traffic(2000);
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task check_status(logic [4:1] flags, string what);
+    expect_reg(REG_STATUS, {27'h0, flags, 1'b1}, 32'h1F, what);
+  endtask
+
+  task test_errors();
+    line_addr_t line;
+    line_addr_t line_b;
+    line_addr_t lines [$];
+    logic [31:0] value;
+    int set;
+    int tag;
+    int way_a;
+    int way_b;
+    int tag_ce;
+    int tag_ue;
+    int data_ce;
+    int data_ue;
+    line_value_t memory_value;
+
+    bring_up(100);
+    tag_ce = 0;
+    tag_ue = 0;
+    data_ce = 0;
+    data_ue = 0;
+
+    // single tag error: corrected at the next lookup, data intact
+    reg_write(REG_ERR_INJECT, INJECT_TAG);
+    expect_reg(REG_ERR_INJECT, INJECT_TAG, 32'hF, "tag arm before allocation");
+    set = fresh_set();
+    line = line_at(fresh_tag(), set, 6);
+    u_mesh.read(line);
+    settle_traffic("allocation with a tag error");
+    expect_reg(REG_ERR_INJECT, 32'h0, 32'hF, "tag arm after allocation");
+    u_mesh.read(line);
+    u_mesh.read(line ^ 42'h1);
+    settle_traffic("lookup of a corrected tag");
+    u_mesh.read(line);
+    settle_traffic("lookup after the repair");
+    tag_ce++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "single tag error");
+    check_status(4'b0100, "single tag error");
+    expect_reg(REG_ERR_SET, 32'(set), 32'h1FF, "single tag error ERR_SET");
+    if (err_irq) fail("err_irq high for a corrected tag error with CTRL at reset");
+    reg_write(REG_CTRL, 32'h7);
+    #20;
+    if (!err_irq) fail("err_irq low with tag_ce and irq_tag_ce_en set");
+    reg_write(REG_STATUS, 32'h8);
+    #20;
+    check_status(4'b0000, "STATUS after W1C of tag_ce");
+    if (err_irq) fail("err_irq high after tag_ce was cleared");
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_TAG_CE_COUNT, 32'h0);
+    tag_ce = 0;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "TAG_CE_COUNT cleared");
+
+    // double tag error in the way that holds a dirty line: the line falls back to memory
+    set = fresh_set();
+    reg_write(REG_ERR_INJECT, INJECT_TAG_DOUBLE);
+    line = line_at(fresh_tag(), set, 11);
+    write_line(line);
+    settle_traffic("allocation with a double tag error");
+    for (int k = 0; k < 32; k++) scoreboard.lose_line(line_at(tag_of(line), set, k));
+    u_mesh.read(line);
+    settle_traffic("lookup of an uncorrectable tag");
+    tag_ue++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "double tag error");
+    check_status(4'b0001, "double tag error");
+    expect_reg(REG_ERR_SET, 32'(set), 32'h1FF, "double tag error ERR_SET");
+    if (!err_irq) fail("err_irq low after an uncorrectable tag error with CTRL at reset");
+    reg_write(REG_STATUS, 32'h2);
+    #20;
+    if (err_irq) fail("err_irq high after tag_ue was cleared");
+
+    // double tag error in another way: a hit stays a hit
+    set = fresh_set();
+    way_a = random.below(8);
+    way_b = (way_a + 1 + random.below(7)) % 8;
+    reg_write(REG_WAY_MASK, 32'(1 << way_a));
+    line = line_at(fresh_tag(), set, 2);
+    write_line(line);
+    settle_traffic("dirty line in way a");
+    reg_write(REG_WAY_MASK, 32'(1 << way_b));
+    reg_write(REG_ERR_INJECT, INJECT_TAG_DOUBLE);
+    line_b = line_at(fresh_tag(), set, 2);
+    write_line(line_b);
+    settle_traffic("allocation with a double tag error in way b");
+    scoreboard.lose_line(line_b);
+    u_mesh.read(line);
+    settle_traffic("hit beside an uncorrectable way");
+    u_mesh.read(line_b);
+    settle_traffic("read of the lost line");
+    tag_ue++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "double tag error in another way");
+    reg_write(REG_WAY_MASK, 32'hFF);
+    reg_write(REG_STATUS, 32'h1E);
+
+    // single data error through the injection control
+    line = line_at(fresh_tag(), fresh_set(), 20);
+    u_mesh.read(line);
+    settle_traffic("line present for data errors");
+    reg_write(REG_ERR_INJECT, INJECT_DATA);
+    write_line(line);
+    settle_traffic("write with a data error");
+    expect_reg(REG_ERR_INJECT, 32'h0, 32'hF, "data arm after the write");
+    if (u_dram.injected_line != line) fail($sformatf("data error landed on line %h, not %h", u_dram.injected_line, line));
+    u_mesh.read(line);
+    settle_traffic("read of a corrected line");
+    data_ce++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "single data error");
+    check_status(4'b1000, "single data error");
+    expect_reg(REG_ERR_SET, {12'h0, bank_of(line), 16'h0}, 32'hF_0000, "single data error ERR_SET");
+    reg_write(REG_CTRL, 32'hB);
+    #20;
+    if (!err_irq) fail("err_irq low with data_ce and irq_data_ce_en set");
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_STATUS, 32'h10);
+
+    // double data error: poison on every read and on the write-back
+    set = fresh_set();
+    way_a = random.below(8);
+    reg_write(REG_WAY_MASK, 32'(1 << way_a));
+    tag = fresh_tag();
+    line = line_at(tag, set, 8);
+    u_mesh.read(line);
+    settle_traffic("line present");
+    reg_write(REG_ERR_INJECT, INJECT_DATA_DOUBLE);
+    write_line(line);
+    settle_traffic("write with a double data error");
+    scoreboard.poison_newest(line);
+    u_mesh.read(line);
+    u_mesh.read(line);
+    settle_traffic("reads of an uncorrectable line");
+    data_ue += 2;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "double data error");
+    check_status(4'b0010, "double data error");
+    if (!err_irq) fail("err_irq low after an uncorrectable data error");
+    write_line(line_at(tag + 1, set, 0));
+    settle_traffic("eviction of an uncorrectable dirty line");
+    if (!u_mesh.poisoned_write_backs_of.exists(line)) fail($sformatf("write-back of line %h without poison", line));
+    data_ue++;
+    u_mesh.read(line);
+    settle_traffic("fill of a poisoned line");
+    u_mesh.read(line);
+    settle_traffic("hit of a line stored poisoned");
+    data_ue++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "poisoned write-back and fill");
+    write_line(line);
+    settle_traffic("a write replaces the poisoned line");
+    u_mesh.read(line);
+    settle_traffic("read of the replaced line");
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "replaced line");
+    reg_write(REG_WAY_MASK, 32'hFF);
+
+    // fill with poison: not counted, stored poisoned, counted on every later read
+    line = line_at(fresh_tag(), fresh_set(), 30);
+    memory_value = scoreboard.memory_read(line);
+    scoreboard.memory_write(line, memory_value.data, 1'b1);
+    u_mesh.read(line);
+    settle_traffic("poisoned fill");
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "poisoned fill");
+    u_mesh.read(line);
+    u_mesh.read(line);
+    settle_traffic("reads of a line stored poisoned");
+    data_ue += 2;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "line stored poisoned");
+
+    // errors made in the DRAM itself: any word, check bits, and two words of one line
+    line = line_at(fresh_tag(), fresh_set(), 17);
+    write_line(line);
+    settle_traffic("line for DRAM errors");
+    if (!u_dram.flip(line, 1, 100, -1, -1)) fail("no DRAM copy to flip");
+    u_mesh.read(line);
+    settle_traffic("single data bit in beat 1");
+    data_ce++;
+    if (!u_dram.flip(line, 0, -1, -1, 21)) fail("no DRAM copy to flip");
+    u_mesh.read(line);
+    settle_traffic("single check bit");
+    data_ce++;
+    if (!u_dram.flip(line, 1, 7, 200, -1)) fail("no DRAM copy to flip");
+    u_mesh.read(line);
+    settle_traffic("single errors in two words");
+    data_ce++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "DRAM single errors");
+    line_b = line_at(fresh_tag(), fresh_set(), 18);
+    write_line(line_b);
+    settle_traffic("line for a DRAM double error");
+    if (!u_dram.flip(line_b, 0, 130, 131, -1)) fail("no DRAM copy to flip");
+    if (!u_dram.flip(line_b, 1, 5, -1, -1)) fail("no DRAM copy to flip");
+    scoreboard.poison_newest(line_b);
+    u_mesh.read(line_b);
+    settle_traffic("double error beside a single error");
+    data_ue++;
+    expect_counters(tag_ce, tag_ue, data_ce, data_ue, "DRAM double error");
+    expect_reg(REG_ERR_SET, {12'h0, bank_of(line_b), 16'h0}, 32'hF_0000, "DRAM double error ERR_SET");
+
+    // counters clear on any write
+    reg_write(REG_DATA_CE_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_DATA_UE_COUNT, 32'h1);
+    reg_write(REG_TAG_UE_COUNT, 32'h0);
+    expect_counters(0, 0, 0, 0, "counters cleared");
+    reg_write(REG_STATUS, 32'h1E);
+    #20;
+    check_status(4'b0000, "STATUS cleared");
+    if (err_irq) fail("err_irq high after STATUS was cleared");
+
+    // no error is left behind by normal traffic
+    traffic_pool(4, 10, 8);
+    traffic_write_percent = 50;
+    traffic_gap = 2;
+    traffic(600);
+    settle_traffic("traffic after errors");
+    expect_counters(0, 0, 0, 0, "traffic after errors");
+    final_check(1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  bit producer_stop;
+  bit producer_done;
+
+  task start_producer(int count);
+    producer_stop = 1'b0;
+    producer_done = 1'b0;
+    fork
+      begin
+        line_addr_t line;
+        for (int k = 0; k < count && !producer_stop; k++) begin
+          while (u_mesh.send_queue.size() > 4 && !producer_stop) @(posedge uclk);
+          line = traffic_line();
+          if (random.chance(traffic_write_percent)) u_mesh.write(line, random.line_data());
+          else u_mesh.read(line);
+          uclk_cycles(random.below(traffic_gap + 1));
+        end
+        producer_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task stop_producer();
+    producer_stop = 1'b1;
+    wait (producer_done);
+  endtask
+
+  // A fresh line written and read right after a reset ends.
+  task first_access(string what);
+    line_addr_t line;
+    line = line_at(fresh_tag(), fresh_set(), random.below(32));
+    u_mesh.read(line_at(fresh_tag(), fresh_set(), random.below(32)));
+    write_line(line);
+    u_mesh.read(line);
+  endtask
+
+  // One fast reset in mid-traffic, with fills in flight.
+  task reset_in_traffic(bit reset_m, bit reset_u, realtime length_ns, string what);
+    start_producer(100000);
+    #(random.range(400, 1500));
+    if (u_mesh.memory_reads.size() == 0) note($sformatf("%s: no fill in flight at the reset", what));
+    stop_producer();
+    #(random.range(0, 999) * 0.001);
+    fork
+      pulse_reset(reset_m, reset_u, 1'b0, length_ns);
+      begin
+        // beats within credit are taken during a reset of mclk alone and served afterwards
+        if (!reset_u) begin
+          #5;
+          u_mesh.read(line_at(fresh_tag(), fresh_set(), 1));
+          write_line(line_at(fresh_tag(), fresh_set(), 2));
+        end
+      end
+    join
+    #64;
+    expect_reg(REG_STATUS, 32'h0, 32'h1, {what, ": STATUS.ready after the reset"});
+    first_access(what);
+    recover(what);
+  endtask
+
+  // A transaction reset while an outbound message waits for the credit of its beat 1.
+  task cut_outbound(bit write_back, string what);
+    line_addr_t lines [$];
+    int tag;
+    int set;
+    longint cuts;
+    set = fresh_set();
+    tag = fresh_tag();
+    reg_write(REG_WAY_MASK, 32'h01);
+    for (int k = 0; k < 16; k++) lines.push_back(line_at(tag, set, k));
+    foreach (lines[k]) write_line(lines[k]);
+    settle_traffic(what);
+    cuts = u_mesh.count_cut;
+    u_mesh.starve_credits = 1'b1;
+    if (write_back) write_line(line_at(tag + 1, set, 0));
+    else foreach (lines[k]) u_mesh.read(lines[k]);
+    fork
+      begin
+        if (write_back) wait (u_mesh.mrq_open && u_mesh.mrq_held >= 4);
+        else wait (u_mesh.rsp_open && u_mesh.rsp_held >= 4);
+      end
+      #20000;
+    join_any
+    disable fork;
+    u_mesh.hold_credits = 1'b1;
+    #0.1;
+    fork
+      pulse_reset(1'b1, 1'b0, 1'b0, 16);
+      begin
+        uclk_cycles(6);
+        u_mesh.hold_credits = 1'b0;
+        u_mesh.starve_credits = 1'b0;
+      end
+    join
+    recover(what);
+    if (u_mesh.count_cut != cuts + 1) fail($sformatf("%s: no message was cut by the reset", what));
+    reg_write(REG_WAY_MASK, 32'hFF);
+  endtask
+
+  // A transaction reset after beat 0 of a write has been taken and before its beat 1 is sent.
+  task cut_inbound(string what);
+    longint credits;
+    u_mesh.pause_after_beat0 = 1'b1;
+    credits = u_mesh.credits_back;
+    write_line(line_at(fresh_tag(), fresh_set(), 3));
+    fork
+      wait (u_mesh.credits_back > credits);
+      #5000;
+    join_any
+    disable fork;
+    if (u_mesh.credits_back == credits) fail($sformatf("%s: beat 0 of the write was never taken", what));
+    #0.3;
+    fork
+      pulse_reset(1'b1, 1'b0, 1'b0, 16);
+      begin
+        #30;
+        u_mesh.pause_after_beat0 = 1'b0;
+      end
+    join
+    first_access(what);
+    recover(what);
+  endtask
+
+  // A reset of mclk alone while the PHY still owes read data, which must be ignored.
+  task reset_during_read_return(string what);
+    line_addr_t lines [$];
+    longint reads;
+    int tag;
+    int set;
+    u_dram.phy_latency = 16;
+    tag = fresh_tag();
+    set = fresh_set();
+    for (int k = 0; k < 8; k++) lines.push_back(line_at(tag, set, k));
+    foreach (lines[k]) write_line(lines[k]);
+    settle_traffic(what);
+    reads = u_dram.count_rd;
+    foreach (lines[k]) u_mesh.read(lines[k]);
+    fork
+      wait (u_dram.count_rd > reads + 1);
+      #5000;
+    join_any
+    disable fork;
+    if (u_dram.count_rd <= reads + 1) fail($sformatf("%s: no DRAM read seen", what));
+    mclk_cycles(4);
+    pulse_reset(1'b1, 1'b0, 1'b0, 16);
+    first_access(what);
+    recover(what);
+    u_dram.phy_latency = 6;
+  endtask
+
+  // A reset of mclk alone 0 to 3 cycles after a column command, across its data phase.
+  task reset_in_data_phase(bit write, int offset);
+    line_addr_t line;
+    longint commands;
+    string what;
+    what = $sformatf("reset %0d cycles after a %s", offset, write ? "WR" : "RD");
+    line = line_at(fresh_tag(), fresh_set(), random.below(32));
+    write_line(line);
+    settle_traffic(what);
+    mclk_cycles(400);
+    commands = write ? u_dram.count_wr : u_dram.count_rd;
+    if (write) write_line(line);
+    else u_mesh.read(line);
+    fork
+      wait ((write ? u_dram.count_wr : u_dram.count_rd) > commands);
+      #3000;
+    join_any
+    disable fork;
+    mclk_cycles(offset);
+    #0.3;
+    if (u_dram.trace) note($sformatf("%s: command seen, reset at DRAM cycle %0d", what, u_dram.cycle));
+    pulse_reset(1'b1, 1'b0, 1'b0, 16);
+    first_access(what);
+    recover(what, 300);
+  endtask
+
+  // hclk reset in mid-traffic: registers return to defaults, the mclk copy stays until the next
+  // register write, and a transfer in progress is lost.
+  task hclk_reset_in_traffic();
+    line_addr_t placed [$];
+    line_addr_t line;
+    register_t table_rows [$];
+    logic [31:0] value;
+    int set;
+
+    settle_traffic("before the hclk reset");
+    reg_write(REG_WAY_MASK, 32'h30);
+    start_producer(300);
+    #300;
+    fork
+      ahb_write(REG_CTRL, 32'hF);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #1;
+        pulse_reset(1'b0, 1'b0, 1'b1, 16);
+      end
+    join
+
+    // first transfer sampled at the fourth rising edge after the release
+    @(posedge hclk);
+    @(posedge hclk);
+    #0.1;
+    reg_read(REG_CTRL, value);
+    if (value != 32'h3) fail($sformatf("CTRL reads %h after hclk reset, the cut write must be lost", value));
+    register_table(table_rows);
+    foreach (table_rows[k]) begin
+      if (table_rows[k].address == REG_STATUS) expect_reg(REG_STATUS, 32'h1, 32'h1F, "STATUS after hclk reset");
+      else expect_reg(table_rows[k].address, table_rows[k].reset_value, 32'hFFFF_FFFF,
+                      {table_rows[k].name, " after hclk reset"});
+    end
+    wait (producer_done);
+    settle_traffic("traffic across the hclk reset");
+
+    // the mclk copy still allocates in ways 4 and 5
+    set = fresh_set();
+    for (int k = 0; k < 3; k++) begin
+      line = line_at(fresh_tag(), set, k);
+      placed.push_back(line);
+      write_line(line);
+      settle_traffic("allocation after hclk reset");
+    end
+    expect_ways(placed, 8'h30, "mclk copy of WAY_MASK after hclk reset");
+
+    // a CTRL write starts no copy, a SLICE_ID write copies the whole set
+    reg_write(REG_CTRL, 32'h3);
+    set = fresh_set();
+    placed = {};
+    line = line_at(fresh_tag(), set, 0);
+    placed.push_back(line);
+    write_line(line);
+    settle_traffic("allocation after a CTRL write");
+    expect_ways(placed, 8'h30, "mclk copy of WAY_MASK after a CTRL write");
+    reg_write(REG_SLICE_ID, 32'h0);
+    set = fresh_set();
+    placed = {};
+    for (int k = 0; k < 3; k++) begin
+      line = line_at(fresh_tag(), set, k);
+      placed.push_back(line);
+      write_line(line);
+      settle_traffic("allocation after the next register write");
+      expect_ways(placed[k:k], 8'(1 << k), "WAY_MASK copied again");
+    end
+  endtask
+
+  // Reset start swept over consecutive uclk cycles of a write and a read miss crossing the clocks.
+  task sweep_step(bit reset_m, bit reset_u, int offset);
+    string what;
+    what = $sformatf("%s reset %0d cycles into a transfer", reset_m ? "mclk" : "uclk", offset);
+    @(posedge uclk);
+    write_line(line_at(fresh_tag(), fresh_set(), random.below(32)));
+    u_mesh.read(line_at(fresh_tag(), fresh_set(), random.below(32)));
+    uclk_cycles(offset);
+    #(random.range(0, 899) * 0.001);
+    pulse_reset(reset_m, reset_u, 1'b0, reset_u ? 2000 : 16);
+    first_access(what);
+    recover(what, 300);
+  endtask
+
+  task test_resets();
+    int sweep_m;
+    int sweep_u;
+    if (!$value$plusargs("sweep=%d", sweep_m)) sweep_m = 40;
+    sweep_u = sweep_m / 4;
+    u_mesh.fill_latency_min = 150;
+    u_mesh.fill_latency_max = 400;
+    bring_up(100);
+    traffic_pool(8, 12, 8);
+    traffic_write_percent = 50;
+    traffic_gap = 1;
+
+    // each reset alone in mid-traffic
+    reset_in_traffic(1'b1, 1'b0, 16, "mclk_rst_n alone");
+    reset_in_traffic(1'b0, 1'b1, 2000, "uclk_rst_n alone");
+    hclk_reset_in_traffic();
+
+    // messages cut in half by a reset of mclk alone
+    cut_outbound(1'b0, "read data cut by a reset");
+    cut_outbound(1'b1, "write-back cut by a reset");
+    cut_inbound("write cut by a reset");
+    reset_during_read_return("reset while read data is owed");
+    for (int offset = 0; offset < 4; offset++) begin
+      reset_in_data_phase(1'b1, offset);
+      reset_in_data_phase(1'b0, offset);
+    end
+
+    // the reset start swept across crossing transfers
+    u_mesh.fill_latency_min = 8;
+    u_mesh.fill_latency_max = 16;
+    for (int k = 0; k < sweep_m; k++) sweep_step(1'b1, 1'b0, k);
+    for (int k = 0; k < sweep_u; k++) sweep_step(1'b0, 1'b1, 4 * k + random.below(4));
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task test_reset_min();
+    int kind;
+    string what;
+    u_mesh.fill_latency_min = 20;
+    u_mesh.fill_latency_max = 300;
+    u_dram.phy_latency = random.range(1, 16);
+    bring_up(random.range(10, 800));
+    traffic_pool(6, 12, 12);
+    traffic_write_percent = 50;
+    traffic_gap = 2;
+    traffic(random.range(100, 400));
+
+    for (int round = 0; round < 6; round++) begin
+      kind = (round < 5) ? round : random.below(5);
+      start_producer(100000);
+      #(random.range(100, 1500));
+      stop_producer();
+      #(random.range(0, 3999) * 0.001);
+      case (kind)
+        0: begin
+          what = "mclk_rst_n alone at 16 ns";
+          pulse_reset(1'b1, 1'b0, 1'b0, 16);
+        end
+        1: begin
+          what = "hclk_rst_n alone at 16 ns";
+          pulse_reset(1'b0, 1'b0, 1'b1, 16);
+        end
+        2: begin
+          what = "uclk_rst_n alone at 2000 ns";
+          pulse_reset(1'b0, 1'b1, 1'b0, 2000);
+        end
+        3: begin
+          what = "mclk_rst_n and uclk_rst_n together at 2000 ns";
+          pulse_reset(1'b1, 1'b1, 1'b0, 2000);
+        end
+        default: begin
+          what = "all three resets together";
+          pulse_reset(1'b1, 1'b1, 1'b1, 2000);
+        end
+      endcase
+      note(what);
+      if (kind == 1) begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #0.1;
+        expect_reg(REG_WAY_MASK, 32'hFF, 32'hFFFF_FFFF, {what, ": first transfer"});
+        first_access(what);
+        settle_traffic(what);
+      end else begin
+        first_access(what);
+        recover(what, 500);
+      end
+    end
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  function timing_regs_t pack_timing(int t_rcd, int t_rp, int t_ras, int t_rc, int t_rrd, int t_faw,
+                                               int t_wr, int t_rtp, int t_wtr, int t_rtw, int t_wl, int t_rl,
+                                               int t_refi, int t_rfc);
+    timing_regs_t regs;
+    regs.timing0 = {2'b0, 6'(t_rc), 2'b0, 6'(t_ras), 2'b0, 6'(t_rp), 2'b0, 6'(t_rcd)};
+    regs.timing1 = {2'b0, 6'(t_rtp), 2'b0, 6'(t_wr), 2'b0, 6'(t_faw), 2'b0, 6'(t_rrd)};
+    regs.timing2 = {8'b0, 4'(t_rl), 4'(t_wl), 2'b0, 6'(t_rtw), 2'b0, 6'(t_wtr)};
+    regs.refresh = {6'b0, 10'(t_rfc), 16'(t_refi)};
+    return regs;
+  endfunction
+
+  // traffic with row conflicts in two banks and turnarounds between reads and writes
+  task timing_traffic(int count);
+    int sets [$];
+    for (int k = 0; k < 6; k++) sets.push_back(fresh_set_in_bank(k % 2 == 0 ? 3 : 11));
+    traffic_sets = sets;
+    traffic_tags = {};
+    for (int k = 0; k < 10; k++) traffic_tags.push_back(fresh_tag());
+    traffic_columns = 32;
+    traffic_write_percent = 50;
+    traffic_gap = 0;
+    traffic(count);
+    settle_traffic("timing traffic");
+  endtask
+
+  task test_dram_timing();
+    longint refs;
+    longint cycles;
+    u_dram.phy_latency = 16;
+    bring_up(200);
+
+    // short timing, minimum latencies written as 0 and 1, frequent refresh
+    program_timing(pack_timing(5, 4, 12, 17, 2, 10, 4, 3, 2, 3, 0, 1, 150, 20));
+    timing_traffic(700);
+    refs = u_dram.count_ref;
+    cycles = u_dram.cycle;
+    mclk_cycles(3000);
+    if (u_dram.count_ref - refs < 3000 / 150 - 9) begin
+      fail($sformatf("%0d refreshes in 3000 idle cycles with t_refi 150", u_dram.count_ref - refs));
+    end
+
+    // long timing and latencies, data returned after one cycle
+    u_dram.phy_latency = 1;
+    program_timing(pack_timing(20, 18, 40, 60, 8, 30, 20, 9, 12, 10, 6, 5, 300, 60));
+    timing_traffic(700);
+
+    // a reset of mclk alone: defaults until the copy arrives, refresh counted from the PREA
+    start_producer(100000);
+    #(random.range(300, 900));
+    stop_producer();
+    pulse_reset(1'b1, 1'b0, 1'b0, 16);
+    first_access("mclk reset with programmed timing");
+    recover("mclk reset with programmed timing");
+    timing_traffic(300);
+
+    // four activates inside t_faw: many banks, one line each
+    program_timing(pack_timing(8, 6, 14, 22, 2, 24, 6, 4, 4, 4, 3, 3, 400, 40));
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 16; bank++) u_mesh.read(line_at(fresh_tag(), fresh_set_in_bank(bank), round));
+    end
+    settle_traffic("activates across banks");
+
+    program_timing(timing_regs_default());
+    u_dram.phy_latency = 6;
+    timing_traffic(300);
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task ahb_expect_error(logic [11:0] address, logic write, logic [2:0] size, string what);
+    ahb_job job;
+    job = new();
+    job.items.push_back(u_ahb.make(address, write, 32'hFFFF_FFFF));
+    job.items[0].size = size;
+    ahb_run(job);
+    if (!job.items[0].done || !job.items[0].error) fail($sformatf("%s: no ERROR response", what));
+  endtask
+
+  task test_ahb();
+    register_t table_rows [$];
+    ahb_job job;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [11:0] unmapped [8];
+
+    power_up(100);
+    register_table(table_rows);
+
+    // reset values, STATUS.ready still low during the sweep
+    #10;
+    expect_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS during the sweep");
+    foreach (table_rows[k]) begin
+      if (table_rows[k].address != REG_STATUS) begin
+        expect_reg(table_rows[k].address, table_rows[k].reset_value, 32'hFFFF_FFFF, {table_rows[k].name, " reset value"});
+      end
+    end
+    wait_ready(5000, "bring-up");
+
+    // read-write fields, reserved bits read 0
+    foreach (table_rows[k]) begin
+      if (table_rows[k].write_mask != '0) begin
+        pattern = 32'(random.next());
+        for (int i = 0; i < 3; i++) begin
+          value = (i == 0) ? 32'hFFFF_FFFF : (i == 1) ? 32'h0 : pattern;
+          reg_write(table_rows[k].address, value);
+          expect_reg(table_rows[k].address, value & table_rows[k].write_mask, 32'hFFFF_FFFF,
+                     {table_rows[k].name, " read after write"});
+        end
+        reg_write(table_rows[k].address, table_rows[k].reset_value);
+      end
+    end
+    #100;
+
+    // read-only registers ignore writes, counters clear
+    foreach (table_rows[k]) begin
+      if (table_rows[k].write_mask == '0) begin
+        ahb_write(table_rows[k].address, 32'hFFFF_FFFF);
+        if (table_rows[k].address == REG_STATUS) expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after writing ones");
+        else expect_reg(table_rows[k].address, table_rows[k].reset_value, 32'hFFFF_FFFF, {table_rows[k].name, " after a write"});
+      end
+    end
+
+    // ERROR responses change nothing
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h03C, 12'h054, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[k]) begin
+      ahb_expect_error(unmapped[k], 1'b0, 3'd2, "unmapped read");
+      ahb_expect_error(unmapped[k], 1'b1, 3'd2, "unmapped write");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      ahb_expect_error(REG_CTRL, 1'b1, 3'(size), "write with a bad size");
+      ahb_expect_error(REG_CTRL, 1'b0, 3'(size), "read with a bad size");
+    end
+    ahb_expect_error(12'h00D, 1'b1, 3'd2, "misaligned write");
+    ahb_expect_error(12'h006, 1'b0, 3'd2, "misaligned read");
+    ahb_expect_error(12'h013, 1'b1, 3'd2, "misaligned write");
+    expect_reg(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL after ERROR writes");
+    expect_reg(REG_WAY_MASK, 32'hFF, 32'hFFFF_FFFF, "WAY_MASK after ERROR writes");
+    expect_reg(REG_SLICE_ID, 32'h0, 32'hFFFF_FFFF, "SLICE_ID after ERROR writes");
+
+    // IDLE, BUSY and deselected transfers do nothing
+    job = new();
+    job.items.push_back(u_ahb.make(REG_CTRL, 1'b1, 32'hC));
+    job.items[0].trans = 2'b00;
+    job.items.push_back(u_ahb.make(REG_CTRL, 1'b1, 32'hC));
+    job.items[1].trans = 2'b01;
+    job.items.push_back(u_ahb.make(REG_WAY_MASK, 1'b1, 32'h0F));
+    job.items[2].select = 1'b0;
+    ahb_run(job);
+    foreach (job.items[k]) if (job.items[k].error) fail("ERROR for an IDLE, BUSY or deselected transfer");
+    expect_reg(REG_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL after IDLE and BUSY");
+    expect_reg(REG_WAY_MASK, 32'hFF, 32'hFFFF_FFFF, "WAY_MASK after a deselected write");
+
+    // back to back: each read sees the write just before it, an ERROR between good transfers
+    job = new();
+    job.items.push_back(u_ahb.make(REG_CTRL, 1'b1, 32'h9));
+    job.items.push_back(u_ahb.make(REG_CTRL, 1'b0, 32'h0));
+    job.items.push_back(u_ahb.make(12'h018, 1'b1, 32'h1));
+    job.items.push_back(u_ahb.make(REG_WAY_MASK, 1'b1, 32'h5A));
+    job.items.push_back(u_ahb.make(REG_WAY_MASK, 1'b0, 32'h0));
+    job.items.push_back(u_ahb.make(REG_CTRL, 1'b1, 32'h3));
+    job.items.push_back(u_ahb.make(REG_ID, 1'b0, 32'h0));
+    ahb_run(job);
+    if (job.items[1].rdata != 32'h9) fail($sformatf("read right after a write of CTRL returns %h", job.items[1].rdata));
+    if (!job.items[2].error) fail("no ERROR for an unmapped write between good transfers");
+    if (job.items[4].rdata != 32'h5A) fail($sformatf("read right after a write of WAY_MASK returns %h", job.items[4].rdata));
+    if (job.items[6].rdata != ID_VALUE) fail($sformatf("ID reads %h after pipelined transfers", job.items[6].rdata));
+    foreach (job.items[k]) if (k != 2 && job.items[k].error) fail($sformatf("ERROR on pipelined transfer %0d", k));
+    reg_write(REG_WAY_MASK, 32'hFF);
+
+    // the mclk copy survives an hclk reset: t_wl of 5 stays in use until the next write
+    program_timing(pack_timing(13, 13, 30, 43, 4, 16, 15, 5, 8, 6, 5, 4, 3510, 315));
+    traffic_pool(4, 10, 8);
+    traffic_write_percent = 50;
+    traffic_gap = 1;
+    traffic(200);
+    settle_traffic("traffic with t_wl 5");
+    job = new();
+    job.items.push_back(u_ahb.make(REG_SLICE_ID, 1'b1, 32'h7));
+    fork
+      ahb_run(job);
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        #1;
+        pulse_reset(1'b0, 1'b0, 1'b1, 16);
+      end
+    join
+    if (job.items[0].done) fail("a transfer cut by hclk_rst_n completed");
+    @(posedge hclk);
+    @(posedge hclk);
+    #0.1;
+    reg_read(REG_DRAM_TIMING2, value);
+    if (value != 32'h0022_0608) fail($sformatf("DRAM_TIMING2 reads %h after hclk reset", value));
+    expect_reg(REG_SLICE_ID, 32'h0, 32'hFFFF_FFFF, "SLICE_ID after a cut write");
+    note("traffic after the hclk reset, with the mclk copy kept");
+    traffic(200);
+    settle_traffic("traffic after hclk reset, copy kept");
+    reg_write(REG_CTRL, 32'h3);
+    note("traffic after a CTRL write, which starts no copy");
+    traffic(100);
+    settle_traffic("traffic after a CTRL write");
+    reg_write(REG_WAY_MASK, 32'hFF);
+    note("traffic after a WAY_MASK write refreshed the copy");
+    traffic(200);
+    settle_traffic("traffic after the copy is refreshed");
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task test_saturate();
+    line_addr_t present [$];
+    int miss_sets [$];
+    int tag;
+    u_mesh.fill_latency_min = 4;
+    u_mesh.fill_latency_max = 12;
+    bring_up(100);
+
+    // present lines to write
+    tag = fresh_tag();
+    for (int set = 0; set < 8; set++) begin
+      int fresh;
+      fresh = fresh_set();
+      for (int k = 0; k < 32; k++) present.push_back(line_at(tag, fresh, k));
+    end
+    foreach (present[k]) write_line(present[k]);
+    settle_traffic("present lines");
+    for (int k = 0; k < 48; k++) miss_sets.push_back(fresh_set());
+
+    // two read misses per write keep both inbound channels full
+    for (int k = 0; k < 600; k++) begin
+      while (u_mesh.send_queue.size() > 8) @(posedge uclk);
+      u_mesh.read(line_at(fresh_tag(), miss_sets[random.below(miss_sets.size())], random.below(32)));
+      u_mesh.read(line_at(fresh_tag(), miss_sets[random.below(miss_sets.size())], random.below(32)));
+      write_line(present[random.below(present.size())]);
+    end
+    settle_traffic("saturated inbound channels");
+    final_check(1'b1);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  task stop_clocks();
+    mclk_run = 1'b0;
+    uclk_run = 1'b0;
+    hclk_run = 1'b0;
+    tclk_run = 1'b0;
+    #12;
+  endtask
+
+  task start_clocks();
+    mclk_run = 1'b1;
+    uclk_run = 1'b1;
+    hclk_run = 1'b1;
+    tclk_run = 1'b1;
+  endtask
+
+  task set_pulses(int pulses);
+    stop_clocks();
+    drive_pin("test_double_pulse", (pulses == 2));
+    start_clocks();
+    @(posedge tclk);
+    #1;
+  endtask
+
+  // One shift edge: scan_en was set high after the edge before.
+  task shift_edge();
+    @(posedge tclk);
+    #1;
+  endtask
+
+  // One capture: scan_en low for three tclk edges, then high again. The controllers pass their
+  // pulses after the first of the three, and sampling scan_en low again must not re-arm them.
+  // Raising scan_en makes the next tclk edge a shift edge, which re-arms the counters.
+  task capture();
+    drive_pin("scan_en", 1'b0);
+    repeat (3) @(posedge tclk);
+    #1;
+    drive_pin("scan_en", 1'b1);
+  endtask
+
+  // Compares an output after each capture and each re-arm edge with the shift-mode trace.
+  // Each capture adds exactly one or two edges of the fast clock, and the re-arm edge one more.
+  // The shift edges before the captures are chosen so that the traced event falls right after
+  // the pulses of a capture.
+  int occ_edges;
+  int occ_shift_edges;
+  int occ_captures;
+
+  function void occ_plan(int event_edge, int pulses);
+    int step;
+    step = pulses + 1;
+    occ_captures = (event_edge - pulses) / step;
+    occ_shift_edges = event_edge - pulses - occ_captures * step;
+    occ_edges = 0;
+  endfunction
+
+  task test_occ();
+    bit credit_trace [0:40];
+    logic [2:0] command_trace [0:1500];
+    int credit_edge;
+    int prea_edge;
+    line_addr_t line;
+
+    bring_up(100);
+    settle_traffic("before test mode");
+    uclk_cycles(20);
+
+    // test mode entered with every clock stopped, shift first
+    drive_pin("models_on", 1'b0);
+    stop_clocks();
+    drive_pin("test_mode", 1'b1);
+    drive_pin("scan_en", 1'b1);
+    drive_pin("test_double_pulse", 1'b0);
+    start_clocks();
+    @(posedge tclk);
+    #1;
+
+    // uclk: one request beat and its credit, counted in shift edges
+    line = line_at(fresh_tag(), fresh_set(), 0);
+    u_mesh.drive_read_beat(1'b1, line, 8'd1);
+    shift_edge();
+    u_mesh.drive_read_beat(1'b0, line, 8'd1);
+    credit_edge = -1;
+    for (int k = 1; k <= 40; k++) begin
+      shift_edge();
+      credit_trace[k] = mesh_req_credit;
+      if (mesh_req_credit && credit_edge < 0) credit_edge = k;
+    end
+    if (credit_edge < 0) fail("no request credit within 40 shift edges");
+    else note($sformatf("request credit %0d uclk edges after the beat in shift", credit_edge));
+
+    // the same beat with capture pulses
+    for (int pulses = 1; pulses <= 2 && credit_edge > 0; pulses++) begin
+      set_pulses(pulses);
+      occ_plan(credit_edge, pulses);
+      u_mesh.drive_read_beat(1'b1, line + 42'(pulses), 8'(1 + pulses));
+      shift_edge();
+      u_mesh.drive_read_beat(1'b0, line, 8'd0);
+      repeat (occ_shift_edges) shift_edge();
+      occ_edges = occ_shift_edges;
+      for (int k = 0; k < occ_captures + 3; k++) begin
+        capture();
+        occ_edges += pulses;
+        if (mesh_req_credit != credit_trace[occ_edges]) begin
+          fail($sformatf("%0d-pulse capture: request credit %0d after %0d uclk edges, shift gave %0d",
+                         pulses, mesh_req_credit, occ_edges, credit_trace[occ_edges]));
+        end
+        shift_edge();
+        occ_edges++;
+        if (mesh_req_credit != credit_trace[occ_edges]) begin
+          fail($sformatf("re-arm edge after a %0d-pulse capture: request credit %0d after %0d uclk edges, shift gave %0d",
+                         pulses, mesh_req_credit, occ_edges, credit_trace[occ_edges]));
+        end
+      end
+    end
+
+    // mclk: from a reset in test mode to the PREA, counted in shift edges
+    set_pulses(1);
+    drive_pin("mclk_rst_n", 1'b0);
+    drive_pin("uclk_rst_n", 1'b0);
+    repeat (3) shift_edge();
+    drive_pin("mclk_rst_n", 1'b1);
+    drive_pin("uclk_rst_n", 1'b1);
+    prea_edge = -1;
+    for (int k = 1; k <= 1500; k++) begin
+      shift_edge();
+      command_trace[k] = dfi_cmd;
+      if (dfi_cmd == 3'd5 && prea_edge < 0) prea_edge = k;
+    end
+    if (prea_edge < 0) fail("no PREA within 1500 shift edges of a reset in test mode");
+    else note($sformatf("PREA %0d mclk edges after reset release in shift", prea_edge));
+
+    // the same start sequence finished by captures, with shift going on cleanly after them
+    for (int pulses = 1; pulses <= 2 && prea_edge > 0; pulses++) begin
+      set_pulses(pulses);
+      occ_plan(prea_edge, pulses);
+      if (occ_captures > 3) begin
+        occ_shift_edges += (occ_captures - 3) * (pulses + 1);
+        occ_captures = 3;
+      end
+      drive_pin("mclk_rst_n", 1'b0);
+      drive_pin("uclk_rst_n", 1'b0);
+      repeat (3) shift_edge();
+      drive_pin("mclk_rst_n", 1'b1);
+      drive_pin("uclk_rst_n", 1'b1);
+      repeat (occ_shift_edges) shift_edge();
+      occ_edges = occ_shift_edges;
+      for (int k = 0; k < occ_captures + 3; k++) begin
+        capture();
+        occ_edges += pulses;
+        if (dfi_cmd != command_trace[occ_edges]) begin
+          fail($sformatf("%0d-pulse capture: dfi_cmd %0d after %0d mclk edges, shift gave %0d",
+                         pulses, dfi_cmd, occ_edges, command_trace[occ_edges]));
+        end
+        shift_edge();
+        occ_edges++;
+        if (dfi_cmd != command_trace[occ_edges]) begin
+          fail($sformatf("re-arm edge after a %0d-pulse capture: dfi_cmd %0d after %0d mclk edges, shift gave %0d",
+                         pulses, dfi_cmd, occ_edges, command_trace[occ_edges]));
+        end
+      end
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Lines moved on the DFI data bus per 1,000 mclk cycles over a window of 2,048 cycles.
+  task measure(string stream, longint started, ref int figure);
+    longint data_start;
+    longint refresh_start;
+    longint sent;
+    while ((stream == "read" ? u_mesh.count_reads : u_mesh.count_writes) < started + 256) @(posedge uclk);
+    @(posedge mclk);
+    data_start = u_dram.count_data_cycles;
+    refresh_start = u_dram.count_ref;
+    mclk_cycles(2048);
+    figure = int'(((u_dram.count_data_cycles - data_start) / 2) * 1000 / 2048);
+    if (u_dram.count_ref != refresh_start) note($sformatf("%s window holds a REF", stream));
+    if (!u_mesh.busy()) note($sformatf("%s stream ended inside its window", stream));
+    $display("FIGURE %s_lines_per_kcycle %0d", stream, figure);
+  endtask
+
+  task test_workload();
+    line_addr_t sector [16][32];
+    int read_figure;
+    int write_figure;
+    longint started;
+    realtime mixed_start;
+    int tag;
+
+    bring_up(100);
+    program_timing(pack_timing(13, 13, 30, 43, 4, 16, 15, 5, 8, 6, 2, 2, 65535, 315));
+
+    // one present sector in every bank, all 32 lines written
+    tag = fresh_tag();
+    for (int bank = 0; bank < 16; bank++) begin
+      int set;
+      set = fresh_set_in_bank(bank);
+      for (int column = 0; column < 32; column++) sector[bank][column] = line_at(tag, set, column);
+    end
+    for (int column = 0; column < 32; column++) begin
+      for (int bank = 0; bank < 16; bank++) write_line(sector[bank][column]);
+    end
+    settle_traffic("warm-up");
+
+    // read hits in row-hit order across the banks
+    started = u_mesh.count_reads;
+    fork
+      for (int round = 0; round < 4; round++) begin
+        for (int column = 0; column < 32; column++) begin
+          for (int bank = 0; bank < 16; bank++) u_mesh.read(sector[bank][column]);
+        end
+      end
+    join_none
+    measure("read", started, read_figure);
+    settle_traffic("read stream");
+
+    // sequential full-line writes into the present sectors
+    started = u_mesh.count_writes;
+    fork
+      for (int round = 0; round < 3; round++) begin
+        for (int bank = 0; bank < 16; bank++) begin
+          for (int column = 0; column < 32; column++) write_line(sector[bank][column]);
+        end
+      end
+    join_none
+    measure("write", started, write_figure);
+    settle_traffic("write stream");
+    $display("FIGURE dram_lines_per_kcycle %0d", read_figure < write_figure ? read_figure : write_figure);
+
+    // mixed traffic for the power activity
+    mixed_start = $realtime;
+    traffic_pool(16, 10, 32);
+    traffic_write_percent = 40;
+    traffic_gap = 1;
+    traffic(2500);
+    settle_traffic("mixed traffic");
+    $display("FIGURE mixed_start_ns %0d", int'(mixed_start));
+    $display("FIGURE mixed_end_ns %0d", int'($realtime));
+    program_timing(timing_regs_default());
+    final_check(1'b1);
+  endtask
