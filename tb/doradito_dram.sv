@@ -41,6 +41,7 @@ module doradito_dram (
     int          beat;
     bit          write;
     longint      issued;
+    int          later_by;
   } data_slot_t;
 
   typedef struct {
@@ -53,6 +54,7 @@ module doradito_dram (
   dram_timing_t timing;
   dram_timing_t timing_other;
   longint       other_until;
+  bit           change_pending;
 
   // bank and channel state
   bit          bank_open [16];
@@ -103,6 +105,7 @@ module doradito_dram (
     timing = timing_from_regs(timing_regs_default());
     timing_other = timing;
     other_until = NEVER;
+    change_pending = 1'b0;
     for (int b = 0; b < 16; b++) begin
       bank_open[b] = 1'b0;
       bank_row[b] = '0;
@@ -149,6 +152,7 @@ module doradito_dram (
   // The slice may run on either setting for a while after a change.
   function automatic void set_timing(dram_timing_t next, int overlap_cycles);
     if (cycle <= other_until && timing_other != next) timing = timing_looser(timing, timing_other);
+    change_pending = 1'b0;
     timing_other = timing;
     other_until = cycle + overlap_cycles;
     timing = next;
@@ -160,6 +164,7 @@ module doradito_dram (
   function automatic void expect_timing(dram_timing_t next);
     timing_other = next;
     other_until = 64'h7FFF_FFFF_FFFF;
+    change_pending = 1'b1;
   endfunction
 
   function automatic dram_timing_t bound();
@@ -248,6 +253,8 @@ module doradito_dram (
     dram_timing_t t;
     logic [16:0] location;
     data_slot_t slot;
+    int latency;
+    int other_latency;
     t = bound();
 
     if (cmd != CMD_NOP) begin
@@ -303,12 +310,17 @@ module doradito_dram (
           last_wr_any = cycle;
         end
         last_col_any = cycle;
+        // While a new latency may be taking over, the data phase may come at either one.
+        latency = (cmd == CMD_RD) ? timing.t_rl : timing.t_wl;
+        other_latency = latency;
+        if (change_pending) other_latency = (cmd == CMD_RD) ? timing_other.t_rl : timing_other.t_wl;
         for (int beat = 0; beat < 2; beat++) begin
-          slot.cycle = cycle + (cmd == CMD_RD ? timing.t_rl : timing.t_wl) + beat;
+          slot.cycle = cycle + (latency < other_latency ? latency : other_latency) + beat;
           slot.location = location;
           slot.beat = beat;
           slot.write = (cmd == CMD_WR);
           slot.issued = cycle;
+          slot.later_by = latency > other_latency ? latency - other_latency : other_latency - latency;
           queue_slot(slot);
         end
       end
@@ -344,6 +356,29 @@ module doradito_dram (
     data_slots.insert(k, slot);
   endfunction
 
+  // The data phase of a command with two possible latencies did not start at the earlier one.
+  function automatic void defer(data_slot_t slot);
+    data_slot_t moved [$];
+    for (int k = data_slots.size() - 1; k >= 0; k--) begin
+      if (data_slots[k].issued == slot.issued && data_slots[k].write == slot.write) begin
+        moved.push_back(data_slots[k]);
+        data_slots.delete(k);
+      end
+    end
+    moved.push_back(slot);
+    foreach (moved[k]) begin
+      moved[k].cycle += moved[k].later_by;
+      moved[k].later_by = 0;
+      queue_slot(moved[k]);
+    end
+  endfunction
+
+  function automatic void settle_slot(data_slot_t slot);
+    foreach (data_slots[k]) begin
+      if (data_slots[k].issued == slot.issued && data_slots[k].write == slot.write) data_slots[k].later_by = 0;
+    end
+  endfunction
+
   // data phases in command order
   function automatic void data_phase();
     data_slot_t slot;
@@ -354,6 +389,13 @@ module doradito_dram (
     while (data_slots.size() > 0 && data_slots[0].cycle <= cycle) begin
       slot = data_slots.pop_front();
       if (slot.cycle < cycle) continue;
+      if (slot.later_by > 0) begin
+        if ((slot.write && !dfi_wrdata_en) || (!slot.write && !dfi_rddata_en)) begin
+          defer(slot);
+          continue;
+        end
+        settle_slot(slot);
+      end
       if (slot.write) begin
         if (dfi_wrdata_en) begin
           write_taken = 1'b1;

@@ -85,7 +85,22 @@ module doradito_tb;
   logic         pin_value [string];
   event         pins_changed;
 
+  // Pins never change in the same picosecond as a clock edge, where the design and the models
+  // could see them in either order.
+  realtime      mclk_next_edge;
+  realtime      uclk_next_edge;
+  realtime      hclk_next_edge;
+  realtime      tclk_next_edge;
+
+  function automatic bit near(realtime next_edge, real period);
+    realtime gap;
+    gap = next_edge - $realtime;
+    return (gap < 0.002 && gap > -0.002) || (gap - period / 2.0 < 0.002 && gap - period / 2.0 > -0.002);
+  endfunction
+
   always @(pins_changed) begin
+    while (near(mclk_next_edge, mclk_period) || near(uclk_next_edge, uclk_period)
+           || near(hclk_next_edge, hclk_period) || near(tclk_next_edge, tclk_period)) #0.001;
     mclk_rst_n = pin_value["mclk_rst_n"];
     uclk_rst_n = pin_value["uclk_rst_n"];
     hclk_rst_n = pin_value["hclk_rst_n"];
@@ -245,6 +260,10 @@ module doradito_tb;
   // run settings, then the clocks
   initial begin
     settings_done = 1'b0;
+    mclk_next_edge = 0;
+    uclk_next_edge = 0;
+    hclk_next_edge = 0;
+    tclk_next_edge = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", mclk_period)) mclk_period = 1.111;
@@ -284,6 +303,7 @@ module doradito_tb;
       begin
         #(random.range(0, 900) * 0.001);
         forever begin
+          mclk_next_edge = $realtime + mclk_period / 2.0;
           #(mclk_period / 2.0);
           mclk = mclk_run ? ~mclk : 1'b0;
         end
@@ -291,6 +311,7 @@ module doradito_tb;
       begin
         #(random.range(0, 900) * 0.001);
         forever begin
+          uclk_next_edge = $realtime + uclk_period / 2.0;
           #(uclk_period / 2.0);
           uclk = uclk_run ? ~uclk : 1'b0;
         end
@@ -298,6 +319,7 @@ module doradito_tb;
       begin
         #(random.range(0, 3900) * 0.001);
         forever begin
+          hclk_next_edge = $realtime + hclk_period / 2.0;
           #(hclk_period / 2.0);
           hclk = hclk_run ? ~hclk : 1'b0;
         end
@@ -305,6 +327,7 @@ module doradito_tb;
       begin
         #(random.range(0, 9900) * 0.001);
         forever begin
+          tclk_next_edge = $realtime + tclk_period / 2.0;
           #(tclk_period / 2.0);
           tclk = tclk_run ? ~tclk : 1'b0;
         end

@@ -764,27 +764,30 @@
     u_dram.phy_latency = 6;
   endtask
 
-  // A reset of mclk alone 0 to 3 cycles after a column command, across its data phase.
-  task reset_in_data_phase(bit write, int offset);
+  // A reset of mclk alone 0 to 3 cycles after a column command, across its data phase. The
+  // command is a WR of a mesh write (kind 0), an RD of a read hit (1) or the WR of a fill (2).
+  task reset_in_data_phase(int kind, int offset);
     line_addr_t line;
     longint commands;
     string what;
-    what = $sformatf("reset %0d cycles after a %s", offset, write ? "WR" : "RD");
+    what = $sformatf("reset %0d cycles after %s", offset, kind == 0 ? "a write's WR" : kind == 1 ? "an RD" : "a fill's WR");
     line = line_at(fresh_tag(), fresh_set(), random.below(32));
-    write_line(line);
-    settle_traffic(what);
+    if (kind != 2) begin
+      write_line(line);
+      settle_traffic(what);
+    end
     mclk_cycles(400);
-    commands = write ? u_dram.count_wr : u_dram.count_rd;
-    if (write) write_line(line);
+    commands = (kind == 1) ? u_dram.count_rd : u_dram.count_wr;
+    if (kind == 0) write_line(line);
     else u_mesh.read(line);
     fork
-      wait ((write ? u_dram.count_wr : u_dram.count_rd) > commands);
+      wait (((kind == 1) ? u_dram.count_rd : u_dram.count_wr) > commands);
       #3000;
     join_any
     disable fork;
     mclk_cycles(offset);
     #0.3;
-    if (u_dram.trace) note($sformatf("%s: command seen, reset at DRAM cycle %0d", what, u_dram.cycle));
+    if (u_dram.trace) note($sformatf("%s: reset at DRAM cycle %0d", what, u_dram.cycle));
     pulse_reset(1'b1, 1'b0, 1'b0, 16);
     first_access(what);
     recover(what, 300);
@@ -896,8 +899,7 @@
     cut_inbound("write cut by a reset");
     reset_during_read_return("reset while read data is owed");
     for (int offset = 0; offset < 4; offset++) begin
-      reset_in_data_phase(1'b1, offset);
-      reset_in_data_phase(1'b0, offset);
+      for (int kind = 0; kind < 3; kind++) reset_in_data_phase(kind, offset);
     end
 
     // the reset start swept across crossing transfers

@@ -2,6 +2,7 @@
 # Builds the slice testbench once and runs every test, from the project root.
 #   tb/run.sh                 all runs
 #   tb/run.sh basic errors    some runs
+# A run repeated by hand with +trace prints every mesh beat and DFI command.
 set -u
 cd "$(dirname "$0")/.."
 
