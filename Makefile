@@ -1,0 +1,184 @@
+DESIGN := doradito
+BUILD_DIR := build/$(DESIGN)
+SCRATCH_DIR := build/flow_scratch
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_DIR := $(BUILD_DIR)/lib
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+RTL_DIR ?= rtl
+RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+# Liberty by threshold and corner
+libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib \
+       $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib \
+       $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib \
+       $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib \
+       $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+MACROS := fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+SYNTH_LIBS := $(call libs,LVT,SS) $(call libs,RVT,SS)
+DFF_LIB := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SLOW_LIBS := $(call libs,LVT,SS) $(call libs,RVT,SS) $(call libs,SLVT,SS) $(MACRO_LIBS)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GZ_LIBS := $(filter $(LIB_DIR)/%,$(SLOW_LIBS))
+
+export DESIGN BUILD_DIR SCRATCH_DIR PLATFORM_DIR RTL_DIR SYNTH_LIBS DFF_LIB MACRO_LIBS \
+  SLOW_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+export STAGE_VARIABLES := DESIGN PLATFORM_DIR SYNTH_LIBS DFF_LIB MACRO_LIBS SLOW_LIBS TECH_LEF \
+  CELL_LEFS MACRO_LEFS
+
+STAGE := flow/stage.sh
+OPENROAD := openroad -exit -no_init -no_splash
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.PHONY: all libs synth floorplan global_place place picture ci-flow \
+  check-flow check-floorplan check-floorplan-selftest ci-flow-selftest clean-stamps
+
+all: place
+
+libs: $(GZ_LIBS)
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(LIB_DIR)
+	gzip -dc $< > $@.tmp && mv $@.tmp $@
+
+synth: libs
+	@$(STAGE) 1_synth $(BUILD_DIR)/1_synth.v $(RTL_FILES) flow/synth.tcl flow/settings.tcl -- \
+	  yosys -q -l $(BUILD_DIR)/logs/1_synth.yosys.log -c flow/synth.tcl
+
+floorplan: synth
+	@$(STAGE) 2_floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/stamps/1_synth $(FLOW_COMMON) \
+	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl -- \
+	  $(OPENROAD) flow/floorplan.tcl
+
+global_place: floorplan
+	@$(STAGE) 3_1_global_place $(BUILD_DIR)/3_1_global_place.odb $(BUILD_DIR)/stamps/2_floorplan \
+	  $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES) -- \
+	  $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	@$(STAGE) 3_2_place_repair $(BUILD_DIR)/3_2_place_repair.odb $(BUILD_DIR)/stamps/3_1_global_place \
+	  $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) -- \
+	  env PLACE_MODE=shift $(OPENROAD) flow/place.tcl
+	@$(STAGE) 3_3_place_func $(BUILD_DIR)/3_3_place_func.odb $(BUILD_DIR)/stamps/3_2_place_repair \
+	  $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) -- \
+	  env PLACE_MODE=func $(OPENROAD) flow/place.tcl
+	@$(STAGE) 3_place $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/stamps/3_3_place_func \
+	  $(FLOW_COMMON) flow/place.tcl $(SDC_FILES) -- \
+	  env PLACE_MODE=capture $(OPENROAD) flow/place.tcl
+	@for mode in func capture shift; do \
+	  $(STAGE) 3_place_timing_$$mode $(BUILD_DIR)/reports/3_place_$$mode.summary \
+	    $(BUILD_DIR)/stamps/3_place $(FLOW_COMMON) flow/report_timing.tcl $(SDC_FILES) -- \
+	    env REPORT_MODE=$$mode REPORT_STAGE=3_place $(OPENROAD) flow/report_timing.tcl || exit 1; \
+	done
+	@cat $(BUILD_DIR)/reports/3_place_*.summary
+
+picture: place
+	@$(STAGE) picture $(BUILD_DIR)/picture_boxes.txt $(BUILD_DIR)/stamps/3_place flow/picture.tcl -- \
+	  $(OPENROAD) flow/picture.tcl
+	$(PYTHON) flow/picture.py $(BUILD_DIR)/picture_boxes.txt $(BUILD_DIR)/doradito_placed.png
+
+# CI gates
+CHECK_DIR := $(BUILD_DIR)/checks
+SELFTEST_DIR := $(SCRATCH_DIR)/selftest
+CHECK_DB ?= $(BUILD_DIR)/3_1_global_place.odb
+CHECK_CONSTRAINTS ?= constraints
+
+ci-flow: global_place
+	@$(MAKE) --no-print-directory check-flow CHECK_DB=$(BUILD_DIR)/3_1_global_place.odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD_DIR)/3_1_global_place.odb
+
+check-flow:
+	@rm -rf $(CHECK_OUT) && mkdir -p $(CHECK_OUT)
+	@for pair in "func shift" "capture physical"; do \
+	  for part in $$pair; do \
+	    env CHECK_PART=$$part CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECK_OUT) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS) \
+	      $(OPENROAD) scripts/check_flow.tcl > $(CHECK_OUT)/$$part.log 2>&1 & \
+	  done; wait; \
+	done
+	@env CHECK_PART=verdict CHECK_OUT=$(CHECK_OUT) tclsh scripts/check_flow.tcl
+
+check-floorplan:
+	@env CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_OUT_FLOORPLAN) 2>&1; \
+	  status=$$?; grep "^check_floorplan\|^FAIL" $(CHECK_OUT_FLOORPLAN); exit $$status
+
+CHECK_OUT ?= $(CHECK_DIR)/flow
+CHECK_OUT_FLOORPLAN ?= $(CHECK_DIR)/floorplan.log
+
+# Each check must fail on a damaged copy, and for the stated reason.
+define expect_failure
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "selftest $(1): the check passed a damaged input"; exit 1; \
+	elif ! grep -q "$(3)" $(SELFTEST_DIR)/$(1).log; then \
+	  echo "selftest $(1): the check failed without '$(3)'"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; \
+	else \
+	  echo "selftest $(1): fails as it should"; \
+	fi
+endef
+
+damage = env DAMAGE=$(1) DAMAGE_FROM=$(2) DAMAGE_TO=$(SELFTEST_DIR)/$(1).odb \
+  $(OPENROAD) scripts/damage.tcl > $(SELFTEST_DIR)/$(1).damage.log 2>&1
+
+ci-flow-selftest:
+	@mkdir -p $(SELFTEST_DIR)/constraints
+	@cp constraints/* $(SELFTEST_DIR)/constraints/
+	@printf '\n# A crossing to a register that does not exist\nset_false_path -hold -to [get_pins u_no_such_sync.meta_reg/D]\n' \
+	  >> $(SELFTEST_DIR)/constraints/func.sdc
+	$(call expect_failure,unmatched,$(MAKE) --no-print-directory check-flow CHECK_CONSTRAINTS=$(SELFTEST_DIR)/constraints CHECK_OUT=$(SELFTEST_DIR)/unmatched_out,FAIL func: unmatched)
+	@for fault in unclocked_flop macro_off_grid macro_overlap supply_open; do \
+	  $(call damage,$$fault,$(CHECK_DB)) || exit 1; \
+	done
+	$(call expect_failure,unclocked_flop,$(MAKE) --no-print-directory check-flow CHECK_DB=$(SELFTEST_DIR)/unclocked_flop.odb CHECK_OUT=$(SELFTEST_DIR)/unclocked_flop_out,every mode: unconstrained_endpoint damage_flop)
+	$(call expect_failure,macro_off_grid,$(MAKE) --no-print-directory check-flow CHECK_DB=$(SELFTEST_DIR)/macro_off_grid.odb CHECK_OUT=$(SELFTEST_DIR)/macro_off_grid_out,physical: macro_off_grid)
+	$(call expect_failure,macro_overlap,$(MAKE) --no-print-directory check-flow CHECK_DB=$(SELFTEST_DIR)/macro_overlap.odb CHECK_OUT=$(SELFTEST_DIR)/macro_overlap_out,physical: macro_overlap)
+	$(call expect_failure,supply_open,$(MAKE) --no-print-directory check-flow CHECK_DB=$(SELFTEST_DIR)/supply_open.odb CHECK_OUT=$(SELFTEST_DIR)/supply_open_out,physical: supply_pin_unconnected)
+
+check-floorplan-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@sed 's/^set aspect_ratio .*/set aspect_ratio 1.5/' flow/settings.tcl > $(SELFTEST_DIR)/settings_aspect.tcl
+	@sed 's/^set signal_top_layer .*/set signal_top_layer M8/' flow/settings.tcl > $(SELFTEST_DIR)/settings_layers.tcl
+	$(call expect_failure,settings_aspect,env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(SELFTEST_DIR)/settings_aspect.tcl $(OPENROAD) scripts/check_floorplan.tcl,FAIL settings: aspect ratio)
+	$(call expect_failure,settings_layers,env CHECK_DB=$(CHECK_DB) CHECK_SETTINGS=$(SELFTEST_DIR)/settings_layers.tcl $(OPENROAD) scripts/check_floorplan.tcl,FAIL settings: signals)
+	@for fault in channel_narrow halo_missing orientation_flipped pin_east chain_crossing; do \
+	  $(call damage,$$fault,$(CHECK_DB)) || exit 1; \
+	done
+	$(call expect_failure,channel_narrow,env CHECK_DB=$(SELFTEST_DIR)/channel_narrow.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL channel:)
+	$(call expect_failure,halo_missing,env CHECK_DB=$(SELFTEST_DIR)/halo_missing.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL keep-out:)
+	$(call expect_failure,orientation_flipped,env CHECK_DB=$(SELFTEST_DIR)/orientation_flipped.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL orientation:)
+	$(call expect_failure,pin_east,env CHECK_DB=$(SELFTEST_DIR)/pin_east.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL pins: mesh_req_valid on the east edge)
+	$(call expect_failure,chain_crossing,env CHECK_DB=$(SELFTEST_DIR)/chain_crossing.odb $(OPENROAD) scripts/check_floorplan.tcl,FAIL scan:)
+
+clean-stamps:
+	rm -rf $(BUILD_DIR)/stamps
+
+print-%:
+	@echo $($*)
+
+# Function and models
+SIGNOFF_CONFIG := signoff/doradito.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: bench model signoff-function signoff-early ci
+
+bench:
+	tb/run.sh
+
+model:
+	$(MAKE) -C model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+
+# Continuous integration: the bench and mutants, the flow through global placement with its
+# own checks, and the early sign-off of the constraints and taps on the placed database.
+ci: signoff-function ci-flow signoff-early

@@ -1,0 +1,54 @@
+# Placement with repair, one timing mode per session.
+# PLACE_MODE=shift buffers every net: it is the only mode where scan_en and the reset bypass
+# are free, so the other modes would leave their fanout trees unbuilt.
+# PLACE_MODE=func and PLACE_MODE=capture repair setup in their mode and legalize.
+source flow/common.tcl
+set mode $::env(PLACE_MODE)
+set inputs {shift 3_1_global_place func 3_2_place_repair capture 3_3_place_func}
+set outputs {shift 3_2_place_repair func 3_3_place_func capture 3_place}
+load_stage $build/[dict get $inputs $mode].odb
+set block [ord::get_db_block]
+set_routing_layers -signal ${signal_bottom_layer}-${signal_top_layer} -clock ${clock_bottom_layer}-${signal_top_layer}
+read_mode $mode
+set_wire_parasitics
+estimate_parasitics -placement
+
+if {$mode eq "shift"} {
+  repair_design -slew_margin 20 -cap_margin 20
+} else {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 200
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Repair buffers are new instances and need their supplies
+global_connect
+
+write_db $build/[dict get $outputs $mode].odb
+if {$mode eq "capture"} {
+  write_verilog $build/3_place.v
+
+  # Threshold mix and area
+  set counts {}
+  set total 0
+  set area 0.0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
+    dict incr counts $flavor
+    incr total
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set summary [open $reports/3_place_cells.txt w]
+  puts $summary [format "cells %d area_um2 %.1f" $total $area]
+  dict for {flavor count} $counts {
+    puts $summary [format "flavor %s cells %d share %.3f" $flavor $count [expr {$count / double($total)}]]
+  }
+  close $summary
+}

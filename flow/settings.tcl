@@ -1,0 +1,24 @@
+# Flow settings for doradito, by stage
+
+# synthesis
+set clock_gate_min_flops 8
+set abc_delay_ps 850
+
+# floorplan
+set target_utilization 0.56
+set aspect_ratio 1.6
+set macro_halo 2.0
+set channel_width 18.0
+set tap_distance 25
+
+# routing layers
+set signal_bottom_layer M2
+set signal_top_layer M7
+set clock_bottom_layer M4
+
+# scan
+set scan_chain_count 32
+
+# placement
+set place_density 0.65
+set thread_count 4

@@ -1,0 +1,93 @@
+# Writes a damaged copy of a database, to show that the checks fail on it.
+# DAMAGE names the fault, DAMAGE_FROM and DAMAGE_TO are the databases.
+source flow/common.tcl
+load_stage $::env(DAMAGE_FROM)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set damage $::env(DAMAGE)
+
+proc macro_named {pattern} {
+  global block
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      return $inst
+    }
+  }
+  error "damage: no macro matches $pattern"
+}
+
+# Fixed macros must be released before they move
+proc nudge {inst dx dy} {
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+}
+
+switch $damage {
+  unclocked_flop {
+    # A flop whose clock and data come from nowhere
+    set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+    set flop [odb::dbInst_create $block $master damage_flop]
+    [$flop findITerm CLK] connect [odb::dbNet_create $block damage_clock]
+    [$flop findITerm D] connect [odb::dbNet_create $block damage_data]
+    [$flop findITerm QN] connect [odb::dbNet_create $block damage_q]
+    $flop setLocation [expr {20 * $dbu}] [expr {20 * $dbu}]
+    $flop setPlacementStatus PLACED
+  }
+  macro_off_grid {
+    nudge [macro_named {*g_tag\[0\]*}] 10 0
+  }
+  macro_overlap {
+    set tag [macro_named {*g_tag\[0\]*}]
+    nudge $tag [expr {-round(4 * $dbu)}] 0
+  }
+  supply_open {
+    [[macro_named {*g_state\[5\]*}] findITerm VDD] disconnect
+  }
+  channel_narrow {
+    # Column 2 of the west bank moves 4 um into its channel
+    nudge [macro_named {*g_state\[1\]*}] [expr {-round(4.104 * $dbu)}] 0
+    nudge [macro_named {*g_state\[5\]*}] [expr {-round(4.104 * $dbu)}] 0
+  }
+  halo_missing {
+    [macro_named {*g_state\[2\]*}] setHalo 0 0 0 0 0
+  }
+  orientation_flipped {
+    # A state macro turned so that its pins face the back of the tag column
+    set inst [macro_named {*g_state\[1\]*}]
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setOrient MY
+    $inst setLocation [expr {[$box xMax]}] [$box yMin]
+    $inst setPlacementStatus FIRM
+  }
+  pin_east {
+    set bterm [$block findBTerm mesh_req_valid]
+    set pin [lindex [$bterm getBPins] 0]
+    odb::dbBPin_destroy $pin
+    set pin [odb::dbBPin_create $bterm]
+    set die [$block getDieArea]
+    set y [expr {[$die yMax] / 2}]
+    set layer [[[ord::get_db] getTech] findLayer M4]
+    odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] $y [$die xMax] [expr {$y + 24}]
+    $pin setPlacementStatus PLACED
+  }
+  chain_crossing {
+    # The SI of a uclk flop is fed from the last mclk flop of chain 0
+    set uclk_flop ""
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [string match u_mesh_port.* [$inst getName]]} {
+        set uclk_flop $inst
+        break
+      }
+    }
+    set mclk_net [[$block findBTerm "scan_out\\\[0\\\]"] getNet]
+    [$uclk_flop findITerm SI] disconnect
+    [$uclk_flop findITerm SI] connect $mclk_net
+  }
+  default {
+    error "damage: unknown fault $damage"
+  }
+}
+write_db $::env(DAMAGE_TO)
