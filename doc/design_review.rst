@@ -8,15 +8,19 @@ A second review of the plan added six cases (S1 to S6), and one more case (A1) c
 specification was written.
 
 The RTL is now written and carries every RTL fix below. The two Murphi models have been run, and
-their findings and counterexamples are in the last section. None of the testbench runs has
-passed yet, so every bench entry in the last column is planned.
+their findings and counterexamples are in the last section. All twelve testbench runs pass under
+``signoff run signoff/doradito.toml --only lock,design,bench`` on commit 3daedb9, and the last
+column names the run and step that covers each case. A step is named by the label it passes to
+``settle_traffic``, which the failure messages repeat, or by its task. The RTL assertions are
+evaluated in every run, and a failing one fails the run. Where a run covers a case only in part,
+the entry says what is missing.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 26 30
 
    * - No.
      - Failing case
@@ -30,9 +34,11 @@ First review
      - high
      - The pick is also qualified by registered channel timers (column spacing, ``t_rrd``,
        ``t_faw``, turnarounds) and by the command class picked in the last cycle. The queue
-       depth is 24, and the pick loop's timing has not been reported yet.
-     - Planned: the bench's DRAM checker in every run, across the channel as well as per bank,
-       ``test=dram_timing``, ``test=workload``.
+       depth is 24, and the pick loop's timing was checked at placement, where mclk misses by at most 5.3 ps with ideal clocks.
+     - Passes. The DRAM model checks every command of every run except ``test=occ`` against the bank
+       and channel rules (column spacing, ``t_rrd``, ``t_faw``, turnarounds). The case is driven by
+       step "read stream" of ``test=workload`` (row-hit reads across the 16 banks) and step
+       "activates across banks" of ``test=dram_timing``.
    * - R2
      - Write W to an invalid line of a present sector enters P0 in cycle 0 and read R to the
        same line in cycle 1. R reads the old state row in cycle 2, before W's update has a P0
@@ -41,9 +47,11 @@ First review
      - high
      - A pending-update table holds every tag and state update from P3 until its macro write.
        P2 takes the newest pending row of the set, and updates to one row merge.
-     - Pipeline model passes and finds PL1, PL2, PL3 and PL8 when planted. Planned:
-       ``test=collisions`` (write then read of one line in consecutive cycles, two writes to
-       one state row back to back), write window of ``test=workload``.
+     - Pipeline model passes and finds PL1, PL2, PL3 and PL8 when planted. The bench passes in
+       ``test=collisions``, step "write then read" (one line written and read 0 to 6 uclk cycles
+       apart, for a present line, an absent line of a present sector and an absent sector) and step
+       "writes to one state row". The write stream of ``test=workload`` gives at least 500 lines per
+       kcycle, because ``dram_lines_per_kcycle`` 500 is the lower of its two figures.
    * - R3
      - Sixteen writes and sixteen fills arrive together within message credits, 64 beats in 32
        uclk cycles, but the inbound register files take one beat a cycle. Half the beats have
@@ -52,16 +60,19 @@ First review
      - Credits count beats of a four-beat FIFO per inbound channel, and the single write port
        alternates between the FIFOs. A request leaves its FIFO only with a header entry and a
        write slot free.
-     - Planned: ``test=saturate`` with both inbound channels full, whose mesh model asserts
-       that no beat is sent without a credit and checks every line.
+     - Partly. ``test=saturate`` passes with both inbound channels loaded (two read misses per
+       write, fills after 4 to 12 uclk cycles). Every read and the final read-back are checked, and
+       the mesh model fails a credit returned beyond four beats. No check confirms that both
+       channels were full at once.
    * - R4
      - Write A waits in slot 0 behind a miss while writes in slots 1 to 15 complete. A returned
        count of 15 lets a ring pointer hand slot 0 to a new write, which overwrites A's data.
      - high
      - Free lists on the allocating side, and freed slot numbers returned through asynchronous
        FIFOs (``wfree``, ``ofree``), never as a count. The FIFOs are in the RTL top.
-     - Planned: ``test=collisions`` (a write held behind a miss while later writes complete,
-       data checked).
+     - Passes in ``test=collisions``, step "write held behind a miss". The held write waits for a
+       fill delayed by 1,500 uclk cycles while 60 later writes reuse the slots, and every line is
+       read back.
    * - R5
      - Read R hits clean line k of sector V. Write X to line k of an absent sector picks V as
        victim from RRIP state read before R's promotion. X's WR to the same bank, row and
@@ -70,8 +81,9 @@ First review
      - high
      - Commands to one DRAM location keep their queue order, and a way with a miss outstanding
        or a queued command is never a victim (scheduler probe).
-     - Pipeline model passes and finds PL4 when planted. Planned: ``test=evict``
-       built on this sequence.
+     - Pipeline model passes and finds PL4 when planted. The bench passes in ``test=collisions``,
+       step "victim with a queued read". Only the victim way is allowed, a write is sent ahead of R
+       to set up a turnaround, and X follows R by 0 to 8 uclk cycles.
    * - R6
      - A ``uclk_rst_n`` pulse frees every write slot in uclk while a write still sits in slot 5
        in mclk, and a new write overwrites it. After an ``mclk_rst_n`` alone, a fill owed for
@@ -81,9 +93,12 @@ First review
        by ``uclk_rst_n`` alone, as is the mesh stop. A pending-fill mask discards fills owed
        from before a reset and keeps their ids out of use (settled further in S4). The
        synchronizer structure is in the RTL top.
-     - Message model passes with one reset of each kind and finds MS1 when planted. Planned:
-       ``test=resets`` (each reset alone in mid-traffic, in each cycle of a crossing transfer,
-       with a fill in flight, first access after release), ``test=reset_min``.
+     - Message model passes with one reset of each kind and finds MS1 when planted. The bench covers
+       it in part. ``test=resets`` passes each reset alone in mid-traffic with fills owed
+       (``reset_in_traffic``), ``mclk_rst_n`` alone at 40 consecutive uclk offsets into a crossing
+       write and read miss, and ``uclk_rst_n`` alone at one offset in each four (``sweep_step``). A
+       first access follows every reset. ``test=reset_min`` passes with seeds 1 and 2. The late fill
+       after ``mclk_rst_n`` alone is never produced (see MS1).
    * - R7
      - Two bits of way 2's entry in set 100 are flipped. Every lookup of set 100 is squashed to
        wait for a correction that never comes, and requests to the set never finish.
@@ -91,8 +106,10 @@ First review
      - One correction replay per lookup. An uncorrectable entry, or one still wrong after the
        replay, is written invalid with a correct code, counted and flagged. Its sector's dirty
        lines are lost, and the specification says so.
-     - Planned: ``test=errors`` with single and double tag errors injected through
-       ``ERR_INJECT``.
+     - Passes in ``test=errors``, steps "lookup of a corrected tag" (single error) and "lookup of an
+       uncorrectable tag" (double error in the way of a dirty line). The read completes, the
+       sector's lines fall back to memory's copy, and the counters, ``STATUS`` and ``err_irq`` are
+       checked. A tag still wrong after the replay (a stuck bit) is never injected.
    * - R8
      - ``scan_en`` may change anywhere in tclk's high phase. A mux selected by ``scan_en``
        switches from the closed fast gate to a high tclk and gives every fast flop an extra
@@ -101,8 +118,10 @@ First review
      - The test path is the OR of a tclk gate enabled by ``scan_en`` and a fast gate enabled by
        the pulse counter with SE tied low, chosen against the functional path by
        ``test_mode``. This is in the RTL (``dllc_occ``).
-     - Planned: ``test=occ`` on the RTL, pulse simulation of each controller in the routed
-       netlist with ``scan_en`` falling anywhere in tclk's high phase.
+     - Partly. ``test=occ`` passes on the RTL with one and two pulses, and checks each capture
+       against the shift-mode trace of uclk and of mclk. ``scan_en`` always changes 1 ns after a
+       rising tclk edge, so the rest of the high phase is not swept. The pulse simulation of the
+       routed netlist has not been run.
    * - R9
      - The DRAM read of a dirty victim line has an uncorrectable word, and the write-back goes
        out as good data. A fill with poison is written to DRAM with a fresh code, and a later
@@ -110,8 +129,10 @@ First review
      - high
      - ``mesh_mrq`` carries poison, and a poisoned line is written to DRAM with check bits 0
        and 1 of every word inverted.
-     - Planned: ``test=errors`` (data double error on a dirty victim, poisoned fill, poison
-       checked on the write-back and on the later response).
+     - Passes in ``test=errors``, steps "eviction of an uncorrectable dirty line" (the write-back
+       must carry poison) and "poisoned fill" with "reads of a line stored poisoned" (every later
+       read returns poison). The DRAM model checks that a poisoned line is stored with check bits 0
+       and 1 of every word inverted.
    * - R10
      - Six 16.72 um macro columns, two 15 um channels and a 42 um center column make 172.3 um
        against a 172.0 um core, or 169.5 um with 10% fewer cells. A 15 um channel inside 2 um
@@ -119,23 +140,25 @@ First review
      - high
      - 18 um channels (14 um rows inside the halos), and the center column takes the rest,
        33.2 um at the smallest core. Every macro's pins face open rows.
-     - Planned: CI floorplan check (row widths, orientation, taps), tap rule of the early
-       sign-off run.
+     - Not a bench item. ``make check-floorplan`` in CI checks channel widths, halos, orientation,
+       pins, scan chains and layers, and ``make check-floorplan-selftest`` shows each check failing
+       on a damaged database. The early sign-off run passes its tap rule.
    * - R11
      - With eligibility prepared a cycle ahead, a command inserted in P4 (cycle 4) can first be
        picked in cycle 6 and reaches the PHY in cycle 7.
      - low
      - A new entry's eligibility is computed in P4 with its insertion, so tag check to command
        stays at six cycles against the limit of eight.
-     - An RTL assertion checks the four cycles from P0 to queue insertion. The two cycles from
-       insertion to the DFI command have no assertion. Planned: ``test=basic``.
+     - Partly. The RTL assertion ``tag_to_queue`` (four cycles from P0 to queue insertion) holds in
+       every run. Nothing checks the two cycles from insertion to the DFI command, and
+       ``test=basic`` does not measure them.
 
 Second review
 =============
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 26 30
 
    * - No.
      - Failing case
@@ -151,16 +174,19 @@ Second review
      - high
      - A pending entry stays visible to P2 through the cycle after its own P0 slot, and an
        update that arrives after its entry has taken P0 opens a new entry.
-     - Pipeline model finds this as PL1 when planted. Planned: ``test=collisions`` with this
-       three-write sequence and an eviction of the sector.
+     - Pipeline model finds this as PL1 when planted. The bench passes in ``test=collisions``, step
+       "writes to one state row". Lines 0 and 1 are clean in the only allowed way, the writes are 0
+       to 10 uclk cycles apart and the sector is then evicted. Both lines must be written back once
+       and read back with their new data.
    * - S2
      - Way 5 holds sector X with dirty line L, and way 2's entry has a double error. A read of
        L matches way 5, but treating the whole lookup as a miss fetches a stale L from memory
        and allocates X a second time. A stuck bit does this on every lookup of the set.
      - high
      - Only the faulty way leaves the match. The other seven ways decide hit or miss as usual.
-     - Planned: ``test=errors`` with the double error in a way other than the addressed one,
-       checking that the read hits (no memory read) and returns L's data.
+     - Passes in ``test=errors``, step "hit beside an uncorrectable way". The double error is in a
+       way other than L's, and the read must return L's data, which memory does not hold. A stuck
+       tag bit is not modelled.
    * - S3
      - ``mclk_rst_n`` alone hits after beat 0 of a write-back has left. Beat 1 never comes, and
        the mesh stop, not reset, takes the first beat of the next message as the old beat 1.
@@ -169,8 +195,9 @@ Second review
      - Message framing sits in the link logic, outside the transaction reset. A started
        outbound message is finished with beat 1 poisoned, and the rest of a started inbound
        message is discarded up to ``last``. The link reset is separate in the RTL top.
-     - Planned: ``test=resets`` with ``mclk_rst_n`` between the beats of each two-beat message,
-       inbound and outbound.
+     - Partly. ``test=resets`` passes ``mclk_rst_n`` alone between the beats of outbound read data
+       and of a write-back (``cut_outbound``, beat 1 must be poisoned and zero) and of an inbound
+       write (``cut_inbound``). No step cuts a fill between its beats.
    * - S4
      - Fill 5 is half received when ``uclk_rst_n`` alone hits. The mesh stop forgets it, the
        mask keeps id 5 forever, and sixteen such losses hang every miss. Conversely, both
@@ -180,9 +207,12 @@ Second review
      - The mesh stop discards this slice's reads and fills during ``uclk_rst_n``, whose minimum
        length covers the longest memory read (2 us assumed, to be confirmed by the
        integrator). Every ``uclk_rst_n`` clears the mask, and ``mclk_rst_n`` alone sets it.
-     - Message model finds the second half as MS2 when planted. Planned: ``test=resets``
-       (repeated ``uclk_rst_n`` with fills in flight, then all 16 ids in use),
-       ``test=reset_min``.
+     - Message model finds the second half as MS2 when planted. The bench covers it in part.
+       ``test=resets`` passes ``uclk_rst_n`` alone with fills owed (``reset_in_traffic``,
+       ``sweep_step``), and ``test=reset_min`` passes it alone and with ``mclk_rst_n``. The mesh
+       model drops owed fills at ``uclk_rst_n``, as the fix assumes. No step aims the reset between
+       the beats of a fill or then checks that 16 misses can be in flight, so lost ids show only
+       once all 16 are lost.
    * - S5
      - In shift mode ``scan_en`` may take about 4.7 ns to reach the last SE pin, but the uclk
        controller, started by the fall of ``scan_en``, pulses about 2.7 ns later, so some flops
@@ -192,8 +222,9 @@ Second review
      - Both counters start from ``scan_en`` sampled low by the next rising tclk edge, when SE
        has settled and the tclk gate is closed, and ``scan_en`` stays low until the pulses end.
        This is in the RTL (``dllc_occ``).
-     - Planned: ``test=occ``, pulse simulation in the routed netlist with ``scan_en`` falling
-       anywhere in tclk's high phase.
+     - Partly. In ``test=occ`` (see R8) ``scan_en`` falls 1 ns into tclk's high phase and stays low
+       for three edges, and each capture must add exactly one or two fast edges. The SE delay cannot
+       show in the RTL, and the routed-netlist pulse simulation has not been run.
    * - S6
      - Bank 3 has row 17 open when ``mclk_rst_n`` alone hits. The DRAM keeps the row open, but
        the scheduler restarts idle and activates row 40 in bank 3 with no precharge. A bench
@@ -201,15 +232,17 @@ Second review
      - high
      - After every transaction reset the scheduler waits out the longest bank timing, issues
        PREA, and only then allows ACT.
-     - Planned: ``test=resets`` and ``test=dram_timing`` with a DRAM model that keeps its
-       state across the slice's resets.
+     - Passes in ``test=resets`` (``reset_in_data_phase``, ``mclk_rst_n`` alone 0 to 3 mclk cycles
+       after a WR or RD, so a bank is open) and in the reset step of ``test=dram_timing``. The DRAM
+       model keeps its banks across resets and fails a command before PREA, a PREA inside ``t_ras``,
+       ``t_rtp`` or write recovery, and an ACT to an open bank.
 
 Found while writing the specification
 =====================================
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 6 30 8 26 30
 
    * - No.
      - Failing case
@@ -226,8 +259,10 @@ Found while writing the specification
        when every write-back has left the link (MS3), so a read of L cannot be queued before
        L's write-back is gone. The mesh and memory keep the order of ``mesh_mrq`` messages to
        one line.
-     - Message model passes and finds MS3 when planted. Planned: ``test=evict`` with
-       ``mesh_mrq`` credits held back during an eviction, then a read of an evicted line.
+     - Message model passes and finds MS3 when planted. The bench passes in ``test=evict``, step
+       "requests during an eviction". A 32-line dirty sector is evicted and its lines are read and
+       written at once, while its 64 write-back beats queue for the link. The memory model answers
+       each read with what it holds when the read arrives. Credits are not held back.
 
 
 Model findings
@@ -270,10 +305,11 @@ models therefore do not cover:
 * The README answers a fill whose way a tag error has written invalid without writing DRAM. The
   RTL still issues ``WRITE_FILL``, which is the only command that answers the read.
 
-Each counterexample becomes a bench case. The bench cannot place a request in a given P0 cycle,
-so each pipeline case sweeps the spacing of its requests over 0 to 6 mclk cycles, and the victim
-way is forced with ``WAY_MASK`` where the sequence needs one. Cycle numbers in the model README
-count from the first request's P0.
+Each counterexample is matched to a bench step below. The bench cannot place a request in a given
+P0 cycle, so the race steps sweep the spacing of their requests at the mesh port in uclk cycles
+(0 to 6 for a write and a read, 0 to 10 for two writes, 0 to 8 for the victim race), and the
+victim way is forced with ``WAY_MASK``. The bench does not record which P0 spacings a sweep
+reached. Cycle numbers in the model README count from the first request's P0.
 
 .. list-table::
    :header-rows: 1
@@ -282,76 +318,75 @@ count from the first request's P0.
    * - No.
      - Counterexample
      - In the RTL
-     - Planned bench case
+     - Bench case
    * - MS1
      - Messages ``Bug 1``, no pending-fill mask. A fill owed from before ``mclk_rst_n`` alone
        arrives after the sweep and is taken as the fill of a new miss with the same id.
      - mask set by the transaction reset, masked ids never allocated
-     - ``test=resets``, ``fill_after_mclk_reset``: a read misses, ``mclk_rst_n`` alone, the
-       memory model answers after ready, then new misses. The old fill must be discarded and
-       every new read returns its own line.
+     - Partly. ``test=resets`` leaves fills owed at ``mclk_rst_n`` alone, and the mesh model fails a
+       miss id reused while its fill is owed. Every fill comes back within about 400 uclk cycles of
+       its request, inside the 512-cycle sweep, so no old fill arrives after ready.
    * - MS2
      - Messages ``Bug 2``, mask kept over ``uclk_rst_n``. The mesh stop drops a masked fill and
        its id is never freed.
      - every ``uclk_rst_n`` clears the mask
-     - ``test=resets``, ``mask_cleared_by_uclk_reset``: 16 rounds of ``mclk_rst_n`` alone with
-       a fill owed, each followed by ``uclk_rst_n``, then 16 misses in flight at once.
+     - Not covered. No step follows ``mclk_rst_n`` alone with ``uclk_rst_n`` while a fill is owed,
+       and none then puts 16 misses in flight.
    * - MS3
      - Messages ``Bug 3``, eviction ended at read-out. A's write-back waits in ``wbh`` while a
        later read of A misses and its memory read leaves first. Memory returns the old A.
      - eviction ends when every write-back slot is back on ``ofree``
-     - ``test=evict``, ``writeback_before_read``: write A, evict it with a write of B to the
-       same set, hold ``mesh_mrq`` credits, read A. The memory model must see the write-back
-       first and the read must return A's data.
+     - Passes in ``test=evict``, step "requests during an eviction" (see A1), without held credits.
    * - MS4
      - Messages ``Bug 4``, eviction never ended. No request can move after the write-back.
      - eviction ends on the last returned slot
-     - ``test=evict``, ``eviction_ends``: after each eviction, every request to the set
-       completes within a bound.
+     - Passes in ``test=evict``, steps "requests during an eviction" and "back-to-back evictions".
+       Every step must finish within the 40 us bound of ``settle_traffic``.
    * - PL1
      - Pipeline ``Bug 1``, entry visible only until its macro write. W1 misses W0's new sector,
        allocates it a second time and W0's acknowledged line is lost.
      - entry visible through the cycle after its P0 slot
-     - ``test=collisions``, ``entry_after_slot``: two ways allowed, both invalid, W0 (sector S,
-       line 0) then W1 (S, line 1), then an eviction of S. Both lines must be written back.
+     - Partly. The S1 form, with the sector present in the only allowed way, passes in
+       ``test=collisions``, step "writes to one state row". No step has S absent with two invalid
+       ways, which only the random traffic can produce.
    * - PL2
      - Pipeline ``Bug 2``, update merged into an entry past P0. W1's data reaches DRAM but its
        line stays invalid.
      - a new entry is opened
-     - ``test=collisions``, ``merge_past_slot``: S0 present with no valid line, W0 (S2, line
-       0) then W1 (S0, line 0), then a read of S0 line 0, which must hit with W1's data.
+     - Not covered. No step writes an absent sector and then a present sector with no valid line in
+       the same set. Only the random traffic of ``test=collisions`` (two sets, ten tags, three
+       columns) can produce it.
    * - PL3
      - Pipeline ``Bug 3``, no pending row forwarded. R hits the old sector in a way that W has
        just taken and returns W's data.
      - pending rows forwarded in P2
-     - ``test=collisions``, ``victim_forward``: S0 line 0 clean in the only victim way, W (S2,
-       line 0) then R (S0, line 0). R must return S0's data or miss, never W's data.
+     - Not covered. The victim step of ``test=collisions`` sends R before W (PL4), and W before R on
+       a victim way comes only from random traffic.
    * - PL4
      - Pipeline ``Bug 4``, queue ordered by line address. W's write to the victim way issues
        ahead of R's queued read of the same column.
      - queue order by bank, row and column
-     - ``test=evict``, ``hit_then_victim``: S0 clean in the only victim way, R (S0, line 0)
-       then W (S2, line 0). R must return S0's data.
+     - Passes in ``test=collisions``, step "victim with a queued read" (see R5), with W 0 to 8 uclk
+       cycles after R.
    * - PL5
      - Pipeline ``Bug 5``, an uncorrectable tag turns a hit into a miss and S0 ends up in two
        ways.
      - only the faulty way leaves the match
-     - ``test=errors``, ``ue_keeps_hit``: double error injected in the way next to S0's, then a
-       read of S0. It must hit, with no memory read.
+     - Passes in ``test=errors``, step "hit beside an uncorrectable way" (see S2). The faulty way is
+       any way other than S0's.
    * - PL6
      - Pipeline ``Bug 6``, a double-bit tag error replayed without limit.
      - invalidated in the same pass
-     - ``test=errors``, ``double_error_no_loop``: double error in the way that holds the line,
-       then a read. It must miss and complete within a bound.
+     - Passes in ``test=errors``, step "lookup of an uncorrectable tag". The read must finish within
+       the bound of ``settle_traffic`` and return memory's copy.
    * - PL7
      - Pipeline ``Bug 7``, replay released at P0. R overtakes W, which is replaying after a
        single-bit correction, and returns the old data.
      - entry kept until the replay completes in P3
-     - ``test=errors``, ``replay_keeps_order``: single error in S0's way, W (S0, line 1) then
-       R (S0, line 1). R must return W's data.
+     - Not covered. After the single tag error the bench sends two reads, never a write followed by
+       a read of one line.
    * - PL8
      - Pipeline ``Bug 8``, the ``Bug 3`` sequence with only registered table entries seen in
        P2. R in P2 misses the row W forms in P3.
      - P3 takes the row of the pass in P4, tag rows replay the lookup (not model-checked)
-     - ``test=collisions``, ``victim_forward`` at spacings 0 and 1, where R is one cycle behind
-       W.
+     - Not covered, for the reason given for PL3.

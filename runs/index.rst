@@ -1,0 +1,23 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst setup slack at SS (0.63 V, 100 C) with
+5% OCV and the specification's uncertainties, in func and capture (the two agree on both fast
+clocks), with ideal clocks before the tree. "Hold" is not judged before the clock tree. Areas
+are standard cells only. Each run is the make target named in the first column on the commit
+in the second.
+
+=============================== ======== ========== ============== ============ ======== ======= ========= ==========
+Run                             Commit   Stage      mclk WNS (ps)  uclk WNS (ps) TNS (ps) Hold    Overflow  Area um2
+=============================== ======== ========== ============== ============ ======== ======= ========= ==========
+``synth``, first full netlist   c71a636* synthesis  not timed      not timed    n/a      n/a     n/a       10,001
+``place``, first placement      a780430* placement  -786           -943         -355,639 n/a     n/a       n/a
+``place``, repaired             6b30328* placement  +1.0           +38.2        0        n/a     n/a       n/a
+``place``, after the RTL fixes  b33b837  placement  -5.3           +6.9         -7.0     n/a     n/a       12,115
+=============================== ======== ========== ============== ============ ======== ======= ========= ==========
+
+A star means the run used that commit's RTL with flow scripts and constraints that were
+committed later (in b33b837), so it cannot be repeated exactly from the history. DRC counts and global-route
+overflow appear once the design is routed. runs/cell_counts.rst has the cell counts by unit and
+the choice of the command queue depth. runs/placement.rst gives the causes and fixes between
+the placement runs.
