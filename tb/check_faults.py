@@ -117,6 +117,17 @@ fault("counters", "doradito_tb.sv", "    compare_reg(REG_TAG_CE_COUNT, job.items
       "    if (%s) tag_ce++;\n" % (P % "counters"), "errors", "TAG_CE_COUNT")
 fault("occ_trace", "doradito_tb_tests.svh", "        if (mesh_req_credit != credit_trace[occ_edges]) begin\n          fail($sformatf(\"%0d-pulse",
       "        if (%s) occ_edges++;\n" % (P % "occ_trace"), "occ", "pulse capture")
+fault("occ_pulse", "doradito_tb_tests.svh", "    foreach (moves[k]) begin\n      on_pulse = 1'b0;",
+      "    if (%s) first = 5;\n" % (P % "occ_pulse"), "occ", "not on uclk edge")
+fault("bit_sweep", "doradito_tb_tests.svh", "        u_mesh.read(lines[k]);\n      end\n      settle_traffic($sformatf(\"single errors",
+      "        if (%s && round == 3) void'(u_dram.flip(lines[k], 0, 0, -1, -1));\n" % (P % "bit_sweep"), "errors", "returned poison")
+fault("refresh_ceiling", "doradito_tb_tests.svh", "    if (u_dram.count_ref - refs < 6000 / 600 - 9",
+      "    if (%s) refs -= 20;\n" % (P % "refresh_ceiling"), "dram_timing", "with t_refi 600")
+fault("timing2_alone", "doradito_tb_tests.svh", "    timing_traffic(300);\n\n    // a reset of mclk alone",
+      "    if (%s) begin\n      regs = pack_timing(20, 18, 40, 60, 8, 30, 20, 9, 12, 10, 6, 5, 300, 60);\n"
+      "      ahb_write(REG_DRAM_TIMING2, regs.timing2);\n      #70;\n    end\n" % (P % "timing2_alone"), "dram_timing", "dfi_wrdata_en")
+fault("stale_fills", "doradito_tb_tests.svh", "    u_mesh.wait_idle(3000, {what, \", new misses\"});",
+      "    if (%s) u_mesh.hold_fills = 1'b1;\n" % (P % "stale_fills"), "resets", "new misses")
 fault("ready", "doradito_tb.sv", "    while (!status[STATUS_READY] && $realtime - start < limit_ns) begin",
       "    if (%s) limit_ns = 1;\n" % (P % "ready"), "basic", "STATUS.ready still 0")
 fault("idle", "doradito_mesh.sv", "    while (busy() && $realtime - start < limit_ns) @(posedge uclk);",

@@ -111,6 +111,19 @@ module doradito_tb;
     models_on = pin_value["models_on"];
   end
 
+  // Fast clock edges and output changes during one capture. An output of a fast domain may move
+  // only on the rising edges that carry the capture pulses.
+  bit           capture_watch;
+  realtime      uclk_rises [$];
+  realtime      mclk_rises [$];
+  realtime      credit_moves [$];
+  realtime      command_moves [$];
+
+  always @(posedge uclk) if (capture_watch) uclk_rises.push_back($realtime);
+  always @(posedge mclk) if (capture_watch) mclk_rises.push_back($realtime);
+  always @(mesh_req_credit) if (capture_watch) credit_moves.push_back($realtime);
+  always @(dfi_cmd) if (capture_watch) command_moves.push_back($realtime);
+
   // run settings
   string        test_name;
   int unsigned  seed;

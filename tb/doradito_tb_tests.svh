@@ -390,6 +390,22 @@
     settle_traffic("slot reuse");
     u_mesh.credit_delay_max = 0;
 
+    // new sectors in every way of a few sets, written back to back so that the tag updates of
+    // one set queue behind those of the others, then every line read back
+    for (int round = 0; round < 2; round++) begin
+      int sets [4];
+      int tags [8];
+      lines = {};
+      foreach (sets[k]) sets[k] = fresh_set();
+      foreach (tags[k]) tags[k] = fresh_tag();
+      foreach (tags[t]) foreach (sets[k]) lines.push_back(line_at(tags[t], sets[k], random.below(32)));
+      foreach (lines[k]) write_line(lines[k]);
+      settle_traffic("allocations across the ways of four sets");
+      foreach (lines[k]) u_mesh.read(lines[k]);
+      settle_traffic("reads of four full sets");
+      expect_write_backs(lines, 0, "four full sets");
+    end
+
     // random traffic on few lines, so requests meet all the time
     traffic_pool(2, 10, 3);
     traffic_write_percent = 50;
@@ -417,6 +433,9 @@
     int data_ce;
     int data_ue;
     line_value_t memory_value;
+    int position;
+    bit flipped;
+    longint writes;
 
     bring_up(100);
     tag_ce = 0;
@@ -593,6 +612,31 @@
     data_ue++;
     expect_counters(tag_ce, tag_ue, data_ce, data_ue, "DRAM double error");
     expect_reg(REG_ERR_SET, {12'h0, bank_of(line_b), 16'h0}, 32'hF_0000, "DRAM double error ERR_SET");
+
+    // one flipped bit in every word of a line, at each data and check bit position in turn
+    lines = {};
+    for (int k = 0; k < 8; k++) lines.push_back(line_at(fresh_tag(), fresh_set(), 3 * k));
+    for (int round = 0; round < 9; round++) begin
+      // The write is acknowledged before its DRAM write, which would cover an earlier flip.
+      writes = u_dram.count_wr;
+      foreach (lines[k]) write_line(lines[k]);
+      settle_traffic("lines for the bit sweep");
+      for (int wait_cycles = 0; wait_cycles < 5000 && u_dram.count_wr < writes + 8; wait_cycles++) @(posedge mclk);
+      if (u_dram.count_wr < writes + 8) fail("bit sweep: writes of the lines never reached the DRAM");
+      mclk_cycles(40);
+      foreach (lines[k]) begin
+        position = 8 * round + k;
+        for (int word = 0; word < 8; word++) begin
+          if (position < 64) flipped = u_dram.flip(lines[k], word / 4, 64 * (word % 4) + position, -1, -1);
+          else flipped = u_dram.flip(lines[k], word / 4, -1, -1, 8 * (word % 4) + position - 64);
+          if (!flipped) fail("no DRAM copy to flip");
+        end
+        u_mesh.read(lines[k]);
+      end
+      settle_traffic($sformatf("single errors at positions %0d to %0d of every word", 8 * round, 8 * round + 7));
+      data_ce += 8;
+      expect_counters(tag_ce, tag_ue, data_ce, data_ue, "bit sweep");
+    end
 
     // counters clear on any write
     reg_write(REG_DATA_CE_COUNT, 32'hFFFF_FFFF);
@@ -876,6 +920,25 @@
     recover(what, 300);
   endtask
 
+  // Memory reads left outstanding by a reset of mclk alone, with their fills held back until
+  // new misses have used the other ids. Their stale fills are dropped, and every new fill answers.
+  task stale_fills(string what);
+    line_addr_t line;
+    longint sent;
+    sent = u_mesh.count_memory_reads;
+    for (int k = 0; k < 2; k++) begin
+      line = line_at(fresh_tag(), fresh_set(), k);
+      u_mesh.slow_fill_extra[line] = 4000;
+      u_mesh.read(line);
+    end
+    while (u_mesh.count_memory_reads < sent + 2) @(posedge uclk);
+    pulse_reset(1'b1, 1'b0, 1'b0, 16);
+    wait_ready(6000, what);
+    for (int k = 0; k < 8; k++) u_mesh.read(line_at(fresh_tag(), fresh_set(), k));
+    u_mesh.wait_idle(3000, {what, ", new misses"});
+    recover(what, 300);
+  endtask
+
   task test_resets();
     int sweep_m;
     int sweep_u;
@@ -892,6 +955,7 @@
     reset_in_traffic(1'b1, 1'b0, 16, "mclk_rst_n alone");
     reset_in_traffic(1'b0, 1'b1, 2000, "uclk_rst_n alone");
     hclk_reset_in_traffic();
+    stale_fills("stale fills beside new misses");
 
     // messages cut in half by a reset of mclk alone
     cut_outbound(1'b0, "read data cut by a reset");
@@ -996,6 +1060,7 @@
   task test_dram_timing();
     longint refs;
     longint cycles;
+    timing_regs_t regs;
     u_dram.phy_latency = 16;
     bring_up(200);
 
@@ -1005,7 +1070,7 @@
     refs = u_dram.count_ref;
     cycles = u_dram.cycle;
     mclk_cycles(3000);
-    if (u_dram.count_ref - refs < 3000 / 150 - 9) begin
+    if (u_dram.count_ref - refs < 3000 / 150 - 9 || u_dram.count_ref - refs > 3000 / 150 + 9) begin
       fail($sformatf("%0d refreshes in 3000 idle cycles with t_refi 150", u_dram.count_ref - refs));
     end
 
@@ -1013,6 +1078,11 @@
     u_dram.phy_latency = 1;
     program_timing(pack_timing(20, 18, 40, 60, 8, 30, 20, 9, 12, 10, 6, 5, 300, 60));
     timing_traffic(700);
+
+    // DRAM_TIMING2 written on its own must reach the data path and the turnarounds
+    regs = pack_timing(0, 0, 0, 0, 0, 0, 0, 0, 3, 4, 3, 9, 0, 0);
+    reg_write(REG_DRAM_TIMING2, regs.timing2);
+    timing_traffic(300);
 
     // a reset of mclk alone: defaults until the copy arrives, refresh counted from the PREA
     start_producer(100000);
@@ -1024,11 +1094,18 @@
     timing_traffic(300);
 
     // four activates inside t_faw: many banks, one line each
-    program_timing(pack_timing(8, 6, 14, 22, 2, 24, 6, 4, 4, 4, 3, 3, 400, 40));
+    program_timing(pack_timing(8, 6, 14, 22, 2, 24, 6, 4, 4, 4, 3, 3, 600, 40));
     for (int round = 0; round < 4; round++) begin
       for (int bank = 0; bank < 16; bank++) u_mesh.read(line_at(fresh_tag(), fresh_set_in_bank(bank), round));
     end
     settle_traffic("activates across banks");
+
+    // an interval above 512 idle: refreshes at the average rate, not faster
+    refs = u_dram.count_ref;
+    mclk_cycles(6000);
+    if (u_dram.count_ref - refs < 6000 / 600 - 9 || u_dram.count_ref - refs > 6000 / 600 + 9) begin
+      fail($sformatf("%0d refreshes in 6000 idle cycles with t_refi 600", u_dram.count_ref - refs));
+    end
 
     program_timing(timing_regs_default());
     u_dram.phy_latency = 6;
@@ -1239,14 +1316,44 @@
   endtask
 
   // One capture: scan_en low for three tclk edges, then high again. The controllers pass their
-  // pulses after the first of the three, and sampling scan_en low again must not re-arm them.
+  // pulses after the first of the three (T0), and sampling scan_en low again must not re-arm them.
   // Raising scan_en makes the next tclk edge a shift edge, which re-arms the counters.
-  task capture();
+  int capture_moves_checked;
+
+  task capture(int pulses);
     drive_pin("scan_en", 1'b0);
-    repeat (3) @(posedge tclk);
+    @(posedge tclk);
+    uclk_rises = {};
+    mclk_rises = {};
+    credit_moves = {};
+    command_moves = {};
+    capture_watch = 1'b1;
+    repeat (2) @(posedge tclk);
     #1;
+    capture_watch = 1'b0;
     drive_pin("scan_en", 1'b1);
+    check_pulse_edges(credit_moves, uclk_rises, pulses, "mesh_req_credit", "uclk");
+    check_pulse_edges(command_moves, mclk_rises, pulses, "dfi_cmd", "mclk");
   endtask
+
+  // Pulses fall on fast edges F5 and F6 counted from T0, or one edge later after a metastable
+  // synchronizer flop, so a change anywhere else means a misplaced or narrowed pulse.
+  function void check_pulse_edges(realtime moves [$], realtime rises [$], int pulses, string name, string clock);
+    int first;
+    bit on_pulse;
+    first = 4;
+    foreach (moves[k]) begin
+      on_pulse = 1'b0;
+      for (int edge_index = first; edge_index <= first + pulses && edge_index < rises.size(); edge_index++) begin
+        if (moves[k] == rises[edge_index]) on_pulse = 1'b1;
+      end
+      if (!on_pulse) begin
+        fail($sformatf("%0d-pulse capture: %s moved at %0.3f ns, not on %s edge F5 to F%0d after T0",
+                       pulses, name, moves[k], clock, 5 + pulses));
+      end
+      capture_moves_checked++;
+    end
+  endfunction
 
   // Compares an output after each capture and each re-arm edge with the shift-mode trace.
   // Each capture adds exactly one or two edges of the fast clock, and the re-arm edge one more.
@@ -1309,7 +1416,7 @@
       repeat (occ_shift_edges) shift_edge();
       occ_edges = occ_shift_edges;
       for (int k = 0; k < occ_captures + 3; k++) begin
-        capture();
+        capture(pulses);
         occ_edges += pulses;
         if (mesh_req_credit != credit_trace[occ_edges]) begin
           fail($sformatf("%0d-pulse capture: request credit %0d after %0d uclk edges, shift gave %0d",
@@ -1356,7 +1463,7 @@
       repeat (occ_shift_edges) shift_edge();
       occ_edges = occ_shift_edges;
       for (int k = 0; k < occ_captures + 3; k++) begin
-        capture();
+        capture(pulses);
         occ_edges += pulses;
         if (dfi_cmd != command_trace[occ_edges]) begin
           fail($sformatf("%0d-pulse capture: dfi_cmd %0d after %0d mclk edges, shift gave %0d",
@@ -1370,6 +1477,7 @@
         end
       end
     end
+    if (capture_moves_checked == 0) fail("no output moved during a capture");
   endtask
 
   //--------------------------------------------------------------------------------------------
