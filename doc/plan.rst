@@ -1120,6 +1120,11 @@ column then holds P1 to P4, the miss entries and the RRIP register file, about 2
 every corner, which can take several buffers an input, so the channels and the center column
 keep that room.
 
+As placed, the RRIP register file sits at the head of the center column, in the gap between the
+register-file pairs of the north band, and not beside the tag columns. The tag macros' pins run
+the full 84 um of their edges, so a register file beside them would cover pins. Its read data
+still reaches P2 within the center column.
+
 The north band holds the eight 64x64 register files in facing pairs across 18 um channels
 (2 x 8.36 + 18 = 34.7 um a pair, 139 um for four), in a row from about y = 225 to 253. That
 leaves about 20 um of full-width rows along the north edge for the boundary flops and the input

@@ -13,7 +13,8 @@ Run                             Commit   Stage      mclk WNS (ps)  uclk WNS (ps)
 ``synth``, first full netlist   c71a636* synthesis  not timed      not timed    n/a      n/a     n/a       10,001
 ``place``, first placement      a780430* placement  -786           -943         -355,639 n/a     n/a       n/a
 ``place``, repaired             6b30328* placement  +1.0           +38.2        0        n/a     n/a       n/a
-``place``, after the RTL fixes  b33b837  placement  -5.3           +6.9         -7.0     n/a     n/a       12,115
+``place``, after the RTL fixes  9ac8db7* placement  -5.3           +6.9         -7.0     n/a     n/a       12,115
+``place``, current              0e900bd  placement  0.0            +16.0        0        n/a     n/a       12,109
 =============================== ======== ========== ============== ============ ======== ======= ========= ==========
 
 A star means the run used that commit's RTL with flow scripts and constraints that were

@@ -5,7 +5,7 @@ Doradito is one slice of a 128 MB memory-side cache built in a stacked DRAM die.
 serves the line from its 8 MB share of the stacked DRAM over one DFI-style pseudo-channel. Misses
 are fetched from main memory over the mesh, and dirty victims are written back. It is one flat
 block, `doradito`, in ASAP7 at 900 MHz (mclk), with a 1.1 GHz mesh clock (uclk), a 250 MHz
-AHB-Lite register port (hclk) and a 100 MHz test clock (tclk), 21 SRAM macros and about 74,000
+AHB-Lite register port (hclk) and a 100 MHz test clock (tclk), 21 SRAM macros and about 73,600
 standard cells after placement.
 
 ![Placed layout](doc/images/doradito_placed.png)
@@ -20,7 +20,7 @@ The block is **not signed off**. RTL, testbench, models, constraints and the flo
 placement are in place. Clock trees, routing, GDS and the full sign-off run have not been done
 yet, so every routed, extracted and layout figure of the specification is still open.
 
-Figures below come from commit `FIGURES_COMMIT` and the runs named in the last column.
+Figures below come from commit `0e900bd` (placement and bench), with the flow and RTL unchanged since and the runs named in the last column.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,18 +28,18 @@ Figures below come from commit `FIGURES_COMMIT` and the runs named in the last c
 | Testbench, 12 runs | all pass, under 40 s | 12 of 12 pass in 33 s | same |
 | Mutants, all modules | at least 85% | 28 of 30 (93%) | `signoff run --only lock,design,bench,mutants` |
 | Mutants, control logic | at least 70% | 18 of 20 (90%) | same |
-| Placed setup WNS at SS, func and capture, mclk | no worse than -55 ps (placement) | -5.3 ps (4 endpoints, TNS -7 ps) | `make place`, runs/placement.rst |
-| Placed setup WNS at SS, func and capture, uclk | no worse than -45 ps (placement) | +6.9 ps | same |
-| Placed setup WNS at SS, hclk (func), tclk (shift) | met | +998 ps, +819 ps | same |
+| Placed setup WNS at SS, func and capture, mclk | no worse than -55 ps (placement) | 0.0 ps (one endpoint at 0.0 ps) | `make place`, runs/placement.rst |
+| Placed setup WNS at SS, func and capture, uclk | no worse than -45 ps (placement) | +16.0 ps | same |
+| Placed setup WNS at SS, hclk (func), tclk (shift) | met | +992 ps, +1145 ps | same |
 | Setup and hold closed in all modes, every corner, routed | closed | not run (no clock tree or routing yet) | open |
 | Skew 80 ps, insertion 350 ps per fast domain | within | not run (no clock tree yet) | open |
-| SLVT share | at most 35% | 1.7% of cells (placed) | `make place`, reports/3_place_cells.txt |
+| SLVT share | at most 35% | 1.5% of cells (placed) | `make place`, reports/3_place_cells.txt |
 | Outline aspect, starting utilization | 1.6:1, 56% | 1.60 (178.9 x 286.5 um core), 56.0% | `make floorplan`, `make check-floorplan` |
 | Scan chains | 32, none crossing a domain | 32 (22 mclk, 9 uclk, 1 hclk) | `make global_place`, `make check-floorplan` |
 | Signals M1 to M7, power M8 and M9 | as stated | as stated in the flow settings and the grid | `make check-floorplan` |
 | Static IR drop per rail | at most 3% | not run | open |
 | Early sign-off (constraints, taps) on the placed database | pass | SIGNOFF PARTIAL, placement, constrained, exceptions and sdc pass | `make signoff-early` in CI |
-| Cell count | planned 50,000, ceiling 100,000 | 65,882 at the first synthesis (depth 32), 73,687 placed (depth 24) | runs/cell_counts.rst |
+| Cell count | planned 50,000, ceiling 100,000 | 65,882 at the first synthesis (depth 32), 73,561 placed (depth 24) | runs/cell_counts.rst |
 
 ## What is closed and what is open
 
@@ -55,8 +55,8 @@ Open:
   fourth, a tag row merging into pending-update entry 3, can be reached at the ports but no
   step builds three busy entries yet. The scheduler's same-location order mutant is caught by
   random traffic in test=collisions, not by a directed step, so that catch depends on the seed.
-- Four endpoints of mclk miss by up to 5.3 ps after placement, which is inside the placement
-  target but not closed.
+- One mclk endpoint sits at 0.0 ps after placement. That is inside the placement target, but
+  the margin for the clock tree and routing is nil.
 - Clock trees, routing, finishing, the hand-off views and the full `signoff run` have not been
   started.
 - Cell count is 32% above the plan's 50,000, with the tag pipeline (20,400) and the crossing
