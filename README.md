@@ -57,6 +57,14 @@ Open:
   random traffic in test=collisions, not by a directed step, so that catch depends on the seed.
 - One mclk endpoint sits at 0.0 ps after placement. That is inside the placement target, but
   the margin for the clock tree and routing is nil.
+- Four model counterexamples have no directed bench step yet (MS2, PL2, PL3, PL7 in
+  doc/design_review.rst), and several review cases are covered only in part: no step cuts a
+  fill between its beats (S3), resets between a fill's beats and then puts 16 misses in flight
+  (S4), or sweeps scan_en over the whole tclk high phase (R8, S5).
+- The pulse simulation of the clock controllers on the routed netlist, the shift simulation
+  through every chain and the four-state reset check are not written yet.
+- pdngen warns 218 times about missing M4-M5 vias at the macro edges, and the grid's vias have
+  not been through DRC.
 - Clock trees, routing, finishing, the hand-off views and the full `signoff run` have not been
   started.
 - Cell count is 32% above the plan's 50,000, with the tag pipeline (20,400) and the crossing
