@@ -1000,12 +1000,13 @@ injected. Each arm is applied once. The exception is an ``mclk_rst_n`` that come
 injection but before its done event has reached hclk. The arm still reads 1 then, and the copy
 sent after the reset applies it once more.
 
-The error counters and the last error location are kept on the mclk side, which sends a held
-snapshot of them, with the new ``STATUS`` events, to hclk continuously. ``STATUS``, the counters
-and ``ERR_SET`` show an event at most 64 ns after the mesh message of the request that met it
-has left the slice. A write to a count register makes it read 0 at once, and the clear travels
-to mclk with the next configuration copy. The register reads 0 until a snapshot taken after
-the clear has arrived in mclk reaches hclk.
+The mclk side counts error events since its last snapshot and sends those increments, with the
+last error location and the new ``STATUS`` events, to hclk continuously. The hclk side adds each
+increment into its count registers, saturating at 0xFFFF, so ``mclk_rst_n`` alone leaves the
+counts and ``ERR_SET`` as they were, and ``hclk_rst_n`` returns them to 0 for good. ``STATUS``,
+the counters and ``ERR_SET`` show an event at most 64 ns after the mesh message of the request
+that met it has left the slice. A write to a count register sets it to the events captured in
+that same cycle, and later events add on, so a clear never loses an event.
 
 Counting rules:
 

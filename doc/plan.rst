@@ -98,8 +98,8 @@ Units
        copies, error events. Pushes response and write-back headers and freed write slots.
    * - ``dllc_ahb_regs``
      - hclk, mclk
-     - AHB-Lite slave, the registers, interrupt. The configuration copy to mclk. On the mclk
-       side, the error counters and last error location, sent to hclk as snapshots.
+     - AHB-Lite slave, the registers, interrupt. The configuration copy to mclk. Error events
+       counted on the mclk side and sent to hclk as increments.
    * - ``dllc_occ``
      - mclk, uclk
      - One on-chip clock controller at each fast clock root.
@@ -368,10 +368,9 @@ reports ready, and refreshes owed before a transaction reset are lost.
 
 After every transaction reset the bank state is unknown, because the DRAM is not reset with the
 slice. The scheduler issues only NOP until ``dfi_init_complete`` is high and it has counted
-max(``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rc``, ``t_rfc``) cycles from the release of the
-transaction reset. That count must follow the current configuration, so that a copy arriving
-during the wait extends it. ``t_rtp`` is not in the maximum, because it is always shorter than
-``t_ras``. The scheduler then issues one PREA and reports ready ``t_rp`` - 1 cycles later. No
+max(``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rc``, ``t_rtp``, ``t_rfc``) cycles from the release
+of the transaction reset. That count follows the current configuration, so that a copy arriving
+during the wait extends it. The scheduler then issues one PREA and reports ready ``t_rp`` - 1 cycles later. No
 ACT comes before that PREA.
 
 
@@ -699,7 +698,7 @@ the faster clock, and data held by a handshake gets one of two periods of the re
    * - Error snapshot
      - mclk to hclk
      - 
-     - toggle request and acknowledge that runs continuously, carrying the four error counts,
+     - toggle request and acknowledge that runs continuously, carrying the four error count increments,
        ``ERR_SET``, the new ``STATUS`` events, the inject done events and slice ready, held from
        the toggle until the acknowledge returns
    * - Resets
