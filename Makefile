@@ -94,8 +94,12 @@ cts: place
 	@$(MAKE) --no-print-directory report-stage REPORT_STAGE=4_cts
 
 route: cts
-	@$(STAGE) 5_1_grt $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/stamps/4_cts $(BACKEND) flow/global_route.tcl \
-	  $(SDC_FILES) -- $(BACKEND_RUN) flow/global_route.tcl
+	@$(STAGE) 5_1_grt_func $(BUILD_DIR)/5_1_grt_func.odb $(BUILD_DIR)/stamps/4_cts $(BACKEND) \
+	  flow/global_route.tcl $(SDC_FILES) -- env GRT_MODE=func $(BACKEND_RUN) flow/global_route.tcl
+	@$(STAGE) 5_1_grt_capture $(BUILD_DIR)/5_1_grt_capture.odb $(BUILD_DIR)/stamps/5_1_grt_func $(BACKEND) \
+	  flow/global_route.tcl $(SDC_FILES) -- env GRT_MODE=capture $(BACKEND_RUN) flow/global_route.tcl
+	@$(STAGE) 5_1_grt $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/stamps/5_1_grt_capture $(BACKEND) \
+	  flow/global_route.tcl $(SDC_FILES) -- env GRT_MODE=shift $(BACKEND_RUN) flow/global_route.tcl
 	@$(STAGE) 5_route $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/stamps/5_1_grt $(BACKEND) flow/detail_route.tcl \
 	  -- $(BACKEND_RUN) flow/detail_route.tcl
 
@@ -248,7 +252,7 @@ signoff: finish
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/full.log; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
 	for check in $(OWN_CHECKS); do \

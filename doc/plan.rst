@@ -681,7 +681,8 @@ the faster clock, and data held by a handshake gets one of two periods of the re
    * - Slice ready
      - mclk to uclk
      - 
-     - two-flop synchronizer of a level
+     - the AND of the two ready flags registered in mclk, then a two-flop synchronizer of a
+       level
    * - Pending-fill mask
      - uclk to mclk
      - 

@@ -136,3 +136,33 @@ proc report_stage {stage mode} {
   }
   close $summary
 }
+
+# Extracted parasitics of a routed database, read back from SPEF into each corner. Extraction
+# in the session alone left the slow corner's nets with pin loads only, 300 ps short of
+# sign-off on the mclk gate enables. The cuts take the kit's resistances, in ohms.
+proc read_routed_parasitics {spef} {
+  set tech [ord::get_db_tech]
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set cuts [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $channel]]
+  close $channel
+  if {[llength $cuts] != 24} {
+    error "read_routed_parasitics: expected the resistance of V1 to V8 in the kit's RC settings"
+  }
+  foreach {line layer kilohms} $cuts {
+    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Design repair with scan_en free. The functional mode holds it at 0, and repair_design then
+# leaves its nets alone, so the enables of gates cloned after placement kept 0.65 ns slews.
+proc repair_design_scan_free {margin} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -27,6 +27,72 @@ foreach {pattern port} {u_mclk_occ.* mclk u_uclk_occ.* uclk u_hclk_mux.* hclk} {
   puts "clock_prep: $moved cells of $pattern placed at the $port pin"
 }
 
+# Clock port buffers. Each port then drives one strong buffer beside its pin, which gives the
+# controllers' own registers a buffer ahead of them, as every register of a tree has. tclk
+# reaches all three controllers, so each controller takes its tclk pins from a run of
+# repeaters of its own, the last one placed with it.
+proc move_loads {net new_net pattern} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $new_net
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc clamp_to_core {x y} {
+  global core dbu
+  return [list [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $x))}] \
+    [expr {max([$core yMin] + $dbu, min([$core yMax] - 2 * $dbu, $y))}]]
+}
+
+set port_master [[ord::get_db] findMaster $clock_root_buffer]
+foreach port {mclk uclk hclk tclk} {
+  set net [[$block findBTerm $port] getNet]
+  set buffer [odb::dbInst_create $block $port_master ${port}_port_buffer]
+  set buffered [odb::dbNet_create $block ${port}_buffered]
+  set moved [move_loads $net $buffered *]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [clamp_to_core {*}[bterm_location $port]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock_prep: $port drives ${port}_port_buffer, which drives $moved pins"
+}
+set tclk_net [$block findNet tclk_buffered]
+lassign [clamp_to_core {*}[bterm_location tclk]] start_x start_y
+foreach {pattern port} {u_mclk_occ.* mclk u_uclk_occ.* uclk u_hclk_mux.* hclk} {
+  set name [lindex [split $pattern .] 0]_tclk
+  set local [odb::dbNet_create $block ${name}_net]
+  set moved [move_loads $tclk_net $local $pattern]
+  if {$moved == 0} {
+    error "clock_prep: no tclk pin in $pattern"
+  }
+  lassign [clamp_to_core {*}[bterm_location $port]] end_x end_y
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set count [expr {int($length / ($trunk_spacing * $dbu)) + 1}]
+  set driver_net $tclk_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block $port_master ${name}_buffer$index]
+    [$buffer findITerm A] connect $driver_net
+    if {$index == $count} {
+      set driver_net $local
+    } else {
+      set driver_net [odb::dbNet_create $block ${name}_run$index]
+    }
+    [$buffer findITerm Y] connect $driver_net
+    set fraction [expr {double($index) / $count}]
+    $buffer setLocation [expr {int($start_x + $fraction * ($end_x - $start_x))}] \
+      [expr {int($start_y + $fraction * ($end_y - $start_y))}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "clock_prep: %d buffers carry tclk over %.0f um to %d pins of %s" $count \
+    [expr {$length / double($dbu)}] $moved $pattern]
+}
+
 # The root muxes and the controllers' gates are on every clock path, so they take the
 # fastest threshold, as the tree's buffers do.
 foreach inst [$block getInsts] {
@@ -51,10 +117,7 @@ proc sink_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc bisect {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc bisect {sinks limit span} {
   set xs {}
   set ys {}
   foreach entry $sinks {
@@ -63,10 +126,13 @@ proc bisect {sinks limit} {
   }
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && $spread_x + $spread_y <= $span)} {
+    return [list $sinks]
+  }
   set index [expr {$spread_x >= $spread_y ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [bisect [lrange $sorted $half end] $limit $span]]
 }
 
 set split_gates 0
@@ -82,7 +148,7 @@ foreach gate [$block getInsts] {
       lappend sinks [concat [list $iterm] [sink_location $iterm]]
     }
   }
-  set groups [bisect $sinks $clock_gate_max_sinks]
+  set groups [bisect $sinks $clock_gate_max_sinks [expr {$clock_gate_max_span * $dbu}]]
   if {[llength $groups] < 2} {
     $gate swapMaster [[ord::get_db] findMaster $clock_gate_master]
     continue
@@ -176,7 +242,8 @@ detailed_placement
 # the trunks stay where they are.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_*clk_occ.* $name] || [string match u_hclk_mux.* $name] || [string match *_trunk_buffer* $name]} {
+  if {[string match u_*clk_occ.* $name] || [string match u_hclk_mux.* $name] || [string match *_trunk_buffer* $name] ||
+      [string match *_port_buffer $name] || [string match *_tclk_buffer* $name]} {
     $inst setPlacementStatus FIRM
   }
 }

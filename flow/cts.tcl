@@ -83,7 +83,7 @@ detailed_placement
 estimate_parasitics -placement
 # Setup is repaired after global routing. Here, with every clock propagated in two corners,
 # repair_timing -setup spent 25 minutes on its first pass without finishing it.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_scan_free 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

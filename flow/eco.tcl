@@ -12,8 +12,7 @@ set_layers
 set ::clock_tree_built 1
 read_mode $mode
 set_wire_parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_routed_parasitics $build/${stage}_before.spef
 report_stage ${stage}_before $mode
 
 # Worst slacks over both corners
@@ -85,7 +84,7 @@ puts "eco $mode: $unrouted nets to route"
 if {$mode eq "shift" && $unrouted > 0} {
   detailed_route -droute_end_iter $route_iterations -output_drc $reports/6_eco_drc.rpt -verbose 1
 }
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_routed_parasitics $build/$stage.spef
 check_placement -verbose
 report_stage $stage $mode
 write_db $build/$stage.odb

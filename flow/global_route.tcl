@@ -1,7 +1,12 @@
-# Global routing, then design and hold repair on the routed estimate in the functional mode.
-# Setup is left to the ECO stage, where its effort is bounded.
+# Global routing, then repair on the routed estimate, one mode a session. The functional
+# session routes and repairs design, setup and hold. Capture and shift repair their own hold
+# misses on the incremental route.
 source flow/backend.tcl
-load_backend_stage $build/4_cts.odb
+set mode $::env(GRT_MODE)
+set inputs {func 4_cts capture 5_1_grt_func shift 5_1_grt_capture}
+set outputs {func 5_1_grt_func capture 5_1_grt_capture shift 5_1_grt}
+set stage [dict get $outputs $mode]
+load_backend_stage $build/[dict get $inputs $mode].odb
 set block [ord::get_db_block]
 set_layers
 
@@ -9,26 +14,35 @@ set_layers
 dict for {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+if {$mode eq "func"} {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+} else {
+  global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion.rpt
+}
 
 set ::clock_tree_built 1
-read_mode func
+read_mode $mode
 set_wire_parasitics
 estimate_parasitics -global_routing
-report_stage 5_1_grt_before_repair func
+report_stage ${stage}_before_repair $mode
 
 # Repairs move and add cells, so the routes around them are redone incrementally.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
+if {$mode eq "func"} {
+  repair_design_scan_free 10
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes $setup_passes
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+}
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repaired.rpt
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair on this kit.
-check_antennas -report_file $reports/5_1_antenna.rpt
+check_antennas -report_file $reports/${stage}_antenna.rpt
 
 estimate_parasitics -global_routing
-report_stage 5_1_grt func
-write_db $build/5_1_grt.odb
+report_stage $stage $mode
+write_db $build/$stage.odb

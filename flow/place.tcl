@@ -14,8 +14,35 @@ set_wire_parasitics
 estimate_parasitics -placement
 
 if {$mode eq "shift"} {
+  # Port buffers. buffer_ports passes over inputs held by case analysis, such as test_mode,
+  # so those get one by name. Clock ports get theirs with the controllers.
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in {mclk uclk hclk tclk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer
+      puts "place: buffer on [$port getName]"
+    }
+  }
   repair_design -slew_margin 20 -cap_margin 20
 } else {
+  # The built tree clocks a split gate one level ahead of its registers, about 130 ps at the
+  # slow corner, which came off every enable path after the tree. The gates' clock pins get
+  # that early latency here, so setup repair leaves the enables the room that they need.
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_*clk_occ.* [$inst getName]]} {
+      set_clock_latency -$gate_clock_advance_ps [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+    }
+  }
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes 200
 }

@@ -11,7 +11,6 @@ set_wire_parasitics
 if {[string match 4_* $stage]} {
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_routed_parasitics $build/${stage}_$mode.spef
 }
 report_stage $stage $mode

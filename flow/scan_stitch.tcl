@@ -85,7 +85,7 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Bus ports keep the netlist's escaped brackets in the database (scan_in\[0\]).
+# Bus ports are bits of a vector in the database (scan_in[0]).
 proc port_net {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -160,13 +160,13 @@ foreach {domain range} $scan_chain_domains {
     set order [concat $outward $inward]
 
     set chain [expr {$first_chain + $slab}]
-    set previous [port_net "scan_in\\\[$chain\\\]"]
+    set previous [port_net "scan_in\[$chain\]"]
     foreach entry $order {
       set inst [lindex $entry 2]
       [$inst findITerm SI] connect $previous
       set previous [output_net $inst]
     }
-    set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous

@@ -22,4 +22,6 @@ set scan_chain_count 32
 
 # placement
 set place_density 0.65
+set port_buffer BUFx4_ASAP7_75t_L
+set gate_clock_advance_ps 130
 set thread_count 4

@@ -11,10 +11,12 @@ set clock_gate_cluster_diameter 30
 set trunk_spacing 65
 set shift_delay_buffer BUFx2_ASAP7_75t_R
 set shift_delay_buffer_ps 25
-set clock_gate_max_sinks 20
-set clock_gate_master ICGx3_ASAP7_75t_SL
+set clock_gate_max_sinks 16
+set clock_gate_max_span 40
+set clock_gate_master ICGx5_ASAP7_75t_SL
 set hold_margin 8
 set setup_margin 5
+set setup_passes 30
 
 # routing
 set layer_adjustment {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
@@ -23,4 +25,3 @@ set route_iterations 64
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}

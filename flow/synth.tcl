@@ -65,7 +65,7 @@ tee -o $out/reports/synth_units.txt stat {*}$stat_args
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 opt_clean -purge
 
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

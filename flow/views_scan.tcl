@@ -82,7 +82,7 @@ proc write_scan_chains {block path source} {
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set scan_in "scan_in\[$chain\]"
     set scan_out "scan_out\[$chain\]"
-    set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+    set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
       error "views: chain $chain has no connected $scan_in"
     }

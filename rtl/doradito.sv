@@ -341,7 +341,14 @@ module doradito (
   logic [15:0] fill_mask;
   logic [15:0] fill_mask_at_mclk;
 
-  assign slice_ready = pipe_ready & sched_ready;
+  // Only a flop may feed the synchronizer, so the AND is registered in mclk first.
+  always_ff @(posedge mclk_root) begin
+    if (!mclk_tx_rst_n) begin
+      slice_ready <= 1'b0;
+    end else begin
+      slice_ready <= pipe_ready & sched_ready;
+    end
+  end
 
   dllc_sync u_ready_sync (
     .clk   (uclk_root),

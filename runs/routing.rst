@@ -35,9 +35,9 @@ threads::
     [INFO DRT-0198] Complete detail routing.
     [INFO ANT-0002] Found 0 net violations.
 
-Timing with extracted parasitics on 5_route.odb (the ECO stage's "before" reports) met setup
-in func and capture, with +24.3 ps the worst setup slack over both, so the -220.8 ps that the
-global-route estimate gave on mclk did not appear. Hold failed at FF by up to 25.1 ps in func
+Timing with extracted parasitics on 5_route.odb (the ECO stage's "before" reports) showed
++24.3 ps as the worst setup slack in func and capture. That figure was wrong, as the next
+section shows: sign-off found -204.7 ps on the same layout. Hold failed at FF by up to 25.1 ps in func
 (165 mclk and 75 uclk endpoints) and in shift by up to 179.7 ps at SS, where hclk_rst_n and
 the hclk registers, now 455 ps into the tclk tree after the shift balance, meet port delays
 counted from the mean tclk arrival of 240 ps.
@@ -52,3 +52,27 @@ route to the last session. Its incremental global route first stopped with GRT-0
 nets then started its first pass at 1,177,677 violations, and was stopped. The cause was not
 found before the stop. The ECO stage now only reports, and the
 routed database passes through unchanged, so the hold misses above stand.
+
+Extracted timing in the flow
+----------------------------
+
+Sign-off timed the routed layout of commit cf88b36 at -204.7 ps (func, SS), on the enable of a
+split mclk clock gate, where the flow's ECO report had +25.8 ps on the same path. The two
+reports agree on every cell and differ only in the loads. In the flow, every net of the slow
+corner carried its pin capacitance alone (2.34 fF on the mclk trunk, the input of one
+BUFx16f; sign-off read 5.97 fF)::
+
+    flow, extract_parasitics in the session    _106128__split1/ENA  1253.1 1227.3    25.8 (MET)
+    same session, SPEF read into each corner   _106128__split1/ENA  1336.2 1540.9  -204.7 (VIOLATED)
+
+``extract_parasitics`` in a session with two corners annotated only one of them. The fast
+corner's hold figures were right (-14.3 ps at FF, as sign-off), and the slow corner's setup
+figures were not. The estimates are not affected: on 316 sampled nets of the same layout, the
+placement estimate's wire capacitance was within 3% of the extracted one in sum, and the
+global-route estimate within 4%.
+
+The fix writes the extracted SPEF and reads it into each corner (read_routed_parasitics in
+flow/backend.tcl), in the ECO stage and in the reports of routed stages. The test session gave
+-204.7 ps for the path above and -14.3 ps for the worst hold at FF, as sign-off did. So the
+setup loss after the clock tree, which the global-route estimate had shown (-220.8 ps), was
+never repaired, and the routed layout still had it.

@@ -2,9 +2,8 @@ First sign-off run
 ==================
 
 ``signoff run signoff/doradito.toml --out build/signoff/full`` on the layout of commit cf88b36
-(``make finish``: build/doradito/final.odb, final.gds). The run was still going when this
-record was written; the checks that had finished are below, and the rest (routing, power, ir,
-slack, gate simulation, goals, faults and record) had no result yet.
+(``make finish``: build/doradito/final.odb, final.gds). The run ended with the session before
+routing, goals, faults and record had a result; the checks that finished are below.
 
 ========== ======= =============================================================================
 Check      Result  What it said
@@ -36,6 +35,12 @@ electrical fail    244 pins over the slew limit at SS (split clock gates' SE pin
                    against 0.32); 34 ports meet logic with no buffer
 rtl        fail    dfi_bank[3:0], 5,978 register next states and 215 macro inputs differ from
                    the RTL with scan_en and test_mode at 0; not yet investigated (equiv passes)
+slack      open    setup -204.7 ps (func and capture, SS) at the enables of split mclk gates,
+                   857 endpoints; hold -75.0 ps in shift at SS (222 endpoints), -14.3 ps at FF
+                   in every mode; removal -45.9 ps on hclk_rst_n in shift at SS
+gatesim    error   the synthesized and the final netlist lack the RTL's ports mesh_req_addr and
+                   23 more
+power, ir  error   the same
 ========== ======= =============================================================================
 
 The unread inputs are so by design (NONSEQ and SEQ are served alike, and no register has a
@@ -45,3 +50,8 @@ can cross. Streaming printed "Joining path (or parts of it) because of short-edg
 segments" for M2, and the same wires are the ones the GDS lacks. The detailed router's own
 check found no violation, so the DRC markers point at the streaming step first. Each item is
 in signoff/pending.
+
+The gate simulation, power and drop checks could not start, because synthesis split every
+vector port into escaped single-bit ports (``splitnets -ports``), which the bench cannot
+connect. Synthesis now keeps the vector ports. The setup figure is the one that the flow's own
+routed report had missed (runs/routing.rst, extracted timing in the flow).

@@ -384,8 +384,8 @@ foreach {domain range} $scan_chain_domains {
   }
 }
 for {set chain 0} {$chain < $chain_target} {incr chain} {
-  set scan_in [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
     fail "scan: chain $chain has no ports"
     continue

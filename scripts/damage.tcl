@@ -82,7 +82,7 @@ switch $damage {
         break
       }
     }
-    set mclk_net [[$block findBTerm "scan_out\\\[0\\\]"] getNet]
+    set mclk_net [[$block findBTerm "scan_out\[0\]"] getNet]
     [$uclk_flop findITerm SI] disconnect
     [$uclk_flop findITerm SI] connect $mclk_net
   }

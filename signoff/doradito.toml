@@ -3,10 +3,13 @@ design = "design.json"
 # 80,000 cells flat: every tool gets three times its usual time.
 patience = 3
 
+[vars]
+layout = "build/doradito"
+
 [files]
-synth = "build/doradito/1_synth.v"
-odb = "build/doradito/final.odb"
-gds = "build/doradito/final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
