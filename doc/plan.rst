@@ -710,10 +710,15 @@ the faster clock, and data held by a handshake gets one of two periods of the re
      - tclk to mclk, uclk
      - 
      - tclk flop and two-flop synchronizer
-   * - ``test_mode``, ``test_double_pulse``
-     - static pins
+   * - ``test_mode``
+     - static pin
      - 
      - case analysis, no exception
+   * - ``test_double_pulse``
+     - static pin
+     - 
+     - a maximum delay of one uclk period to the pulse counters and no hold check, since it is
+       set before a capture and held through it
 
 ``rsph`` and ``wbh`` cannot overflow because each entry holds one of the 32 outbound slots, and
 ``mrqh`` holds one of the 16 miss ids. A memory read of a line can only be queued after the

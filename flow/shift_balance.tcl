@@ -84,15 +84,12 @@ puts [format "shift_balance: mean tclk arrival before, mclk %.0f uclk %.0f hclk 
   [dict get $means mclk] [dict get $means uclk] [dict get $means hclk]]
 
 set delay_master [[ord::get_db] findMaster $shift_delay_buffer]
-foreach {domain branch} {uclk u_uclk_occ.u_test_or hclk u_hclk_mux.u_mux} {
-  set count [expr {int(([dict get $means mclk] - [dict get $means $domain]) / $shift_delay_buffer_ps)}]
-  if {$count <= 0} {
-    continue
-  }
-  set pin [tclk_input $branch]
-  set net [$pin getNet]
+
+proc build_chain {domain pin source count} {
+  global block delay_master
   lassign [[$pin getInst] getLocation] x y
   $pin disconnect
+  set net $source
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $delay_master ${domain}_shift_delay$index]
     [$buffer findITerm A] connect $net
@@ -102,14 +99,68 @@ foreach {domain branch} {uclk u_uclk_occ.u_test_or hclk u_hclk_mux.u_mux} {
     $buffer setPlacementStatus PLACED
   }
   $pin connect $net
+}
+
+proc remove_chain {domain pin source count} {
+  global block
+  $pin disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    odb::dbInst_destroy [$block findInst ${domain}_shift_delay$index]
+    odb::dbNet_destroy [$block findNet ${domain}_shift_delay_net$index]
+  }
+  $pin connect $source
+}
+
+proc measure_means {label} {
+  global registers means
+  estimate_parasitics -placement
+  foreach domain {mclk uclk hclk} {
+    dict set means $domain [mean_tclk_latency [dict get $registers $domain]]
+  }
+  puts [format "shift_balance: mean tclk arrival %s, mclk %.0f uclk %.0f hclk %.0f ps" $label \
+    [dict get $means mclk] [dict get $means uclk] [dict get $means hclk]]
+}
+
+# The first chain takes an assumed delay a buffer. Its measured delay then sets the length of
+# the second, since the first buffer's delay depends on the slew that it receives.
+set chains {}
+foreach {domain branch} {uclk u_uclk_occ.u_test_or hclk u_hclk_mux.u_mux} {
+  set gap [expr {[dict get $means mclk] - [dict get $means $domain]}]
+  set count [expr {max(0, int(round($gap / $shift_delay_buffer_ps)))}]
+  set pin [tclk_input $branch]
+  set source [$pin getNet]
+  if {$count > 0} {
+    build_chain $domain $pin $source $count
+  }
+  dict set chains $domain [list $pin $source $count $gap [dict get $means $domain]]
   puts "shift_balance: $count buffers on the tclk branch of $branch"
 }
 global_connect
 detailed_placement
+measure_means "with the first chains"
 
-estimate_parasitics -placement
-foreach domain {mclk uclk hclk} {
-  dict set means $domain [mean_tclk_latency [dict get $registers $domain]]
+set rebuilt 0
+dict for {domain chain} $chains {
+  lassign $chain pin source count gap before
+  if {$count == 0} {
+    continue
+  }
+  set each [expr {([dict get $means $domain] - $before) / $count}]
+  if {$each <= 0} {
+    error "shift_balance: the chain on $domain added no delay"
+  }
+  set wanted [expr {max(0, int(round($gap / $each)))}]
+  puts [format "shift_balance: %s buffers take %.1f ps each, %d wanted" $domain $each $wanted]
+  if {$wanted != $count} {
+    remove_chain $domain $pin $source $count
+    if {$wanted > 0} {
+      build_chain $domain $pin $source $wanted
+    }
+    set rebuilt 1
+  }
 }
-puts [format "shift_balance: mean tclk arrival after, mclk %.0f uclk %.0f hclk %.0f ps" \
-  [dict get $means mclk] [dict get $means uclk] [dict get $means hclk]]
+if {$rebuilt} {
+  global_connect
+  detailed_placement
+  measure_means "with the second chains"
+}

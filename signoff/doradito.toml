@@ -1,4 +1,4 @@
-include = "signoff/doradito.limits.toml"
+include = ["signoff/doradito.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 # 80,000 cells flat: every tool gets three times its usual time.
 patience = 3
