@@ -23,7 +23,7 @@ puts "eco $mode: worst setup [sta::format_time $setup_slack 1] ps, worst hold [s
 # Repair is off. With it on, the three sessions added 1,134 to 1,975 buffers each, and the final
 # detailed route of the 6,142 touched nets started from 1,177,677 violations (runs/routing.rst).
 # Until that is understood the stage only reports, and the routed database passes through.
-set eco_repair 0
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
 if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0)} {
   # Cell state before the repair, to find what it moved, resized or added
   set before {}
@@ -43,7 +43,22 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0)} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
   }
   repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 10
+
+  # Cells that the repair left alone are locked while the new and resized ones are legalized,
+  # so no routed neighbour moves.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   set touched {}
   foreach inst [$block getInsts] {

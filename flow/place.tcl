@@ -29,7 +29,9 @@ if {$mode eq "shift"} {
       }
     }
     if {$bare} {
-      insert_buffer -net [$net getName] -buffer_cell $port_buffer
+      set base [string map {[ _ ] {}} [$port getName]]
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${base}_port_buffer \
+        -net_name ${base}_port_net
       puts "place: buffer on [$port getName]"
     }
   }

@@ -42,6 +42,11 @@ foreach unit $units {
   setattr -mod -set keep_hierarchy 1 "${unit}\$*"
 }
 flatten
+
+# Arrays become flops before synth, which would widen their words and fold address registers
+# into read ports. Each register then keeps the name of its RTL word.
+yosys proc
+memory -nordff -nowiden
 synth -top $top -noabc
 opt -purge
 

@@ -884,7 +884,10 @@ module dllc_tag_pipe #(
   logic [31:0] new_entry;
 
   assign inject_now  = tag_inject_arm && !inject_used;
-  assign new_entry   = p3_new_entry ^ {30'd0, inject_now && tag_inject_double, inject_now};
+  // Bits 25:24 of an entry hold the constant data bits, so they are taken as constants and are
+  // defined before the first P3 load, as synthesis has them.
+  assign new_entry   = {p3_new_entry[31:26], 2'b01, p3_new_entry[23:0]}
+                     ^ {30'd0, inject_now && tag_inject_double, inject_now};
   assign post_tag    = go ? want_tag : '0;
   assign post_state  = go && want_state;
   assign post_repair = repair;

@@ -26,7 +26,7 @@ rm -f "$out/reset.vvp" "$out/reset.log"
 tclsh scripts/sim_ports.tcl "$netlist" "$out/ports.v" || fail "no ports from $netlist"
 echo "sim_reset: $netlist"
 start=$(date +%s)
-iverilog -g2012 -o "$out/reset.vvp" -s reset_tb \
+iverilog -g2012 -o "$out/reset.vvp" -s reset_tb -I tests/netlist \
   "$cells/cells_R.v" "$cells/cells_L.v" "$cells/cells_SL.v" tb/models/*.sv \
   "$netlist" "$out/ports.v" tests/netlist/reset_tb.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; fail "the bench did not build"; }

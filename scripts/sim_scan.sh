@@ -55,7 +55,7 @@ for flavor in R L SL; do
 done
 echo "sim_scan: $netlist, chains from $report"
 start=$(date +%s)
-iverilog -g2012 -o "$out/scan.vvp" -s scan_tb -I "$out" \
+iverilog -g2012 -o "$out/scan.vvp" -s scan_tb -I "$out" -I tests/netlist \
   "$cells/cells_R.v" "$cells/cells_L.v" "$cells/cells_SL.v" tb/models/*.sv \
   "$netlist" "$out/ports.v" tests/netlist/scan_tb.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; fail "the bench did not build"; }
