@@ -302,7 +302,7 @@ module doradito_tb;
     scan_in = '0;
     test_mode = 1'b0;
     test_double_pulse = 1'b0;
-    models_on = 1'b1;
+    models_on = 1'b0;
     pin_value["mclk_rst_n"] = 1'b1;
     pin_value["uclk_rst_n"] = 1'b1;
     pin_value["hclk_rst_n"] = 1'b1;
@@ -310,7 +310,7 @@ module doradito_tb;
     pin_value["scan_en"] = 1'b0;
     pin_value["test_mode"] = 1'b0;
     pin_value["test_double_pulse"] = 1'b0;
-    pin_value["models_on"] = 1'b1;
+    pin_value["models_on"] = 1'b0;
     settings_done = 1'b1;
     fork
       begin
@@ -561,6 +561,10 @@ module doradito_tb;
     drive_pin("uclk_rst_n", 1'b0);
     drive_pin("hclk_rst_n", 1'b0);
     #(40 + random.range(0, 20));
+
+    // The models judge the outputs only once the resets have acted. Until then the flops hold
+    // whatever they powered up with.
+    drive_pin("models_on", 1'b1);
     fork
       begin
         #(random.range(0, 8000) * 0.001);
