@@ -105,11 +105,11 @@ route: cts
 
 # Scripted ECO on the routed database, one mode a session
 eco: route
-	@$(STAGE) 6_1_eco_func $(BUILD_DIR)/6_1_eco_func.odb $(BUILD_DIR)/stamps/5_route $(BACKEND) flow/eco.tcl \
+	@$(STAGE) 6_1_eco_func $(BUILD_DIR)/6_1_eco_func.odb $(BUILD_DIR)/stamps/5_route $(BACKEND) flow/eco.tcl flow/extract_spef.tcl \
 	  $(SDC_FILES) -- env ECO_MODE=func $(BACKEND_RUN) flow/eco.tcl
 	@$(STAGE) 6_2_eco_capture $(BUILD_DIR)/6_2_eco_capture.odb $(BUILD_DIR)/stamps/6_1_eco_func $(BACKEND) \
-	  flow/eco.tcl $(SDC_FILES) -- env ECO_MODE=capture $(BACKEND_RUN) flow/eco.tcl
-	@$(STAGE) 6_eco $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/stamps/6_2_eco_capture $(BACKEND) flow/eco.tcl \
+	  flow/eco.tcl flow/extract_spef.tcl $(SDC_FILES) -- env ECO_MODE=capture $(BACKEND_RUN) flow/eco.tcl
+	@$(STAGE) 6_eco $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/stamps/6_2_eco_capture $(BACKEND) flow/eco.tcl flow/extract_spef.tcl \
 	  $(SDC_FILES) -- env ECO_MODE=shift $(BACKEND_RUN) flow/eco.tcl
 
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -128,7 +128,7 @@ finish: eco
 report-stage:
 	@for mode in func capture shift; do \
 	  $(STAGE) $(REPORT_STAGE)_timing_$$mode $(BUILD_DIR)/reports/$(REPORT_STAGE)_$$mode.summary \
-	    $(BUILD_DIR)/stamps/$(or $(REPORT_STAMP),$(REPORT_STAGE)) $(BACKEND) flow/report_backend.tcl $(SDC_FILES) -- \
+	    $(BUILD_DIR)/stamps/$(or $(REPORT_STAMP),$(REPORT_STAGE)) $(BACKEND) flow/report_backend.tcl flow/extract_spef.tcl $(SDC_FILES) -- \
 	    env REPORT_MODE=$$mode REPORT_STAGE=$(REPORT_STAGE) $(BACKEND_RUN) flow/report_backend.tcl || exit 1; \
 	done
 	@cat $(BUILD_DIR)/reports/$(REPORT_STAGE)_*.summary | grep -v " 0.0 failing_endpoints 0" || true

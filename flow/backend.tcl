@@ -138,31 +138,33 @@ proc report_stage {stage mode} {
 }
 
 # Extracted parasitics of a routed database, read back from SPEF into each corner. Extraction
-# in the session alone left the slow corner's nets with pin loads only, 300 ps short of
-# sign-off on the mclk gate enables. The cuts take the kit's resistances, in ohms.
-proc read_routed_parasitics {spef} {
-  set tech [ord::get_db_tech]
-  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
-  set cuts [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $channel]]
-  close $channel
-  if {[llength $cuts] != 24} {
-    error "read_routed_parasitics: expected the resistance of V1 to V8 in the kit's RC settings"
-  }
-  foreach {line layer kilohms} $cuts {
-    [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+# in a session with two corners left the slow corner's nets with pin loads only, 300 ps short
+# of sign-off on the mclk gate enables. Extraction also rewrites the wires that it measures and
+# drops the router's patch metal, so it runs in a session of its own (flow/extract_spef.tcl)
+# whenever the database is written afterwards.
+proc read_spef_corners {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
 
-# Design repair with scan_en free. The functional mode holds it at 0, and repair_design then
-# leaves its nets alone, so the enables of gates cloned after placement kept 0.65 ns slews.
-proc repair_design_scan_free {margin} {
-  unset_case_analysis [get_ports scan_en]
+proc read_routed_parasitics {odb spef} {
+  global build
+  set log $build/logs/[file rootname [file tail $spef]].extract.log
+  if {[catch {exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash \
+        flow/extract_spef.tcl > $log 2>@1} message]} {
+    error "read_routed_parasitics: extraction of $odb failed, see $log"
+  }
+  read_spef_corners $spef
+}
+
+# Design repair in the functional mode with the test pins free. That mode holds scan_en and
+# test_mode at 0, and repair_design then leaves their nets alone: the enables of clock gates
+# cloned after placement kept 0.65 ns slews, and test_mode reached the controllers, moved to
+# the clock pins, at 0.78 ns.
+proc repair_design_test_free {margin} {
+  set pins [get_ports {scan_en test_mode}]
+  unset_case_analysis $pins
   repair_design -slew_margin $margin -cap_margin $margin
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 $pins
 }

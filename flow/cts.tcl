@@ -35,6 +35,12 @@ puts "cts: detached [llength $detached] macro clock pins"
 source flow/clock_prep.tcl
 repair_clock_inverters
 
+# The controllers now stand at the clock pins, away from the tie cells that hold some of their
+# pins, so every tie load gets a tie cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 0.5 $tie
+}
+
 # Without -no_insertion_delay the builder delays the whole register tree to match its gated
 # branches, which added twelve delay buffers (200 ps) to the mclk insertion.
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -83,7 +89,7 @@ detailed_placement
 estimate_parasitics -placement
 # Setup is repaired after global routing. Here, with every clock propagated in two corners,
 # repair_timing -setup spent 25 minutes on its first pass without finishing it.
-repair_design_scan_free 10
+repair_design_test_free 10
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

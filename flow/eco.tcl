@@ -12,7 +12,8 @@ set_layers
 set ::clock_tree_built 1
 read_mode $mode
 set_wire_parasitics
-read_routed_parasitics $build/${stage}_before.spef
+set input_db $build/[dict get $inputs $mode].odb
+read_routed_parasitics $input_db $build/${stage}_before.spef
 report_stage ${stage}_before $mode
 
 # Worst slacks over both corners
@@ -99,7 +100,9 @@ puts "eco $mode: $unrouted nets to route"
 if {$mode eq "shift" && $unrouted > 0} {
   detailed_route -droute_end_iter $route_iterations -output_drc $reports/6_eco_drc.rpt -verbose 1
 }
-read_routed_parasitics $build/$stage.spef
 check_placement -verbose
-report_stage $stage $mode
 write_db $build/$stage.odb
+if {$eco_repair} {
+  read_routed_parasitics $build/$stage.odb $build/$stage.spef
+}
+report_stage $stage $mode

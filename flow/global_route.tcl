@@ -29,7 +29,7 @@ report_stage ${stage}_before_repair $mode
 # Repairs move and add cells, so the routes around them are redone incrementally.
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design_scan_free 10
+  repair_design_test_free 10
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 } else {

@@ -11,6 +11,6 @@ set_wire_parasitics
 if {[string match 4_* $stage]} {
   estimate_parasitics -placement
 } else {
-  read_routed_parasitics $build/${stage}_$mode.spef
+  read_routed_parasitics $build/$stage.odb $build/${stage}_$mode.spef
 }
 report_stage $stage $mode

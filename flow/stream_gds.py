@@ -1,6 +1,4 @@
-# Streams the final DEF to GDS with KLayout, with the cells' own layouts merged in.
-# klayout -zz -r flow/stream_gds.py -rd tech=LYT -rd lefs="..." -rd def_file=DEF -rd gds="..." \
-#   -rd top=NAME -rd empty_ok=REGEX -rd out=GDS
+# Final DEF to GDS, with the cells' own layouts merged in
 import re
 import sys
 
@@ -21,6 +19,37 @@ top_cell = layout.cell(top)
 if top_cell is None:
     print(f"stream_gds: no cell {top} in {def_file}")
     sys.exit(1)
+
+# We split the wires that KLayout joined back into one path per segment, because a joined path
+# loses the half-width extension at its inner points, which the database draws. KLayout joins a
+# wire ("Joining path" warning) when an end segment is shorter than half the width and the DEF
+# gives that end no extension.
+split_paths = 0
+for layer_index in layout.layer_indexes():
+    shapes = top_cell.shapes(layer_index)
+    joined, segments = [], []
+    for shape in shapes.each(pya.Shapes.SPaths):
+        path = shape.path
+        points = []
+        for point in path.each_point():
+            if not points or point != points[-1]:
+                points.append(point)
+        if len(points) < 3:
+            continue
+        half = path.width // 2
+        for index in range(len(points) - 1):
+            begin_extension = path.bgn_ext if index == 0 else half
+            end_extension = path.end_ext if index == len(points) - 2 else half
+            segment = pya.Path(points[index:index + 2], path.width, begin_extension, end_extension, path.round)
+            segments.append((segment, shape.prop_id))
+        joined.append(shape)
+
+    for shape in joined:
+        shapes.erase(shape)
+    for segment, properties in segments:
+        shapes.insert(segment, properties)
+    split_paths += len(joined)
+print(f"stream_gds: {split_paths} joined wires split into segments")
 
 # Cell abstracts from the LEFs make way for the cells' layouts. Vias stay.
 for cell in layout.each_cell():

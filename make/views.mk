@@ -29,8 +29,8 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 
 views: corner-libs $(VIEWS_DIR)/$(DESIGN).gds
 	@test -f $(FINAL_DB) || { echo "views: no database at $(FINAL_DB)"; exit 1; }
-	@$(VIEW_STAGE) extract $(VIEWS_DIR)/$(DESIGN).spef $(FINAL_DB) $(FLOW_COMMON) flow/extract.tcl -- \
-	  $(OPENROAD) flow/extract.tcl
+	@$(VIEW_STAGE) extract $(VIEWS_DIR)/$(DESIGN).spef $(FINAL_DB) $(FLOW_COMMON) flow/extract_spef.tcl -- \
+	  env EXTRACT_DB=$(FINAL_DB) EXTRACT_SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(OPENROAD) flow/extract_spef.tcl
 	@$(VIEW_STAGE) physical $(VIEWS_DIR)/$(DESIGN)_scan.txt $(VIEW_INPUTS) -- \
 	  env VIEW_PART=physical $(OPENROAD) flow/views.tcl
 	@for corner in $(VIEW_CORNERS); do \

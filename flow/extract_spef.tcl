@@ -1,7 +1,7 @@
-# Parasitics of the final layout, in one SPEF for every corner
+# Parasitics of a routed database into SPEF, in a session that writes no database
 source flow/common.tcl
 read_physical_views
-read_db $::env(FINAL_DB)
+read_db $::env(EXTRACT_DB)
 set tech [ord::get_db_tech]
 
 set routed 0
@@ -11,7 +11,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed == 0} {
-  error "extract: $::env(FINAL_DB) holds no routed net"
+  error "extract_spef: $::env(EXTRACT_DB) holds no routed net"
 }
 
 # The rules and the technology LEF give the cuts no resistance, so they take the kit's own
@@ -20,7 +20,7 @@ set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set cuts [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $channel]]
 close $channel
 if {[llength $cuts] != 24} {
-  error "extract: expected the resistance of V1 to V8 in the kit's RC settings"
+  error "extract_spef: expected the resistance of V1 to V8 in the kit's RC settings"
 }
 foreach {line layer kilohms} $cuts {
   [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
@@ -28,11 +28,9 @@ foreach {line layer kilohms} $cuts {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
-set spef $::env(VIEWS_DIR)/$design.spef
-write_spef $spef.tmp
-if {[catch {exec grep -c {^\*D_NET} $spef.tmp} nets] || $nets == 0} {
-  error "extract: no net in $spef.tmp"
+write_spef $::env(EXTRACT_SPEF).tmp
+if {[catch {exec grep -c {^\*D_NET} $::env(EXTRACT_SPEF).tmp} nets] || $nets == 0} {
+  error "extract_spef: no net in $::env(EXTRACT_SPEF).tmp"
 }
-file rename -force $spef.tmp $spef
-puts "extract: $nets nets of $routed routed in $spef"
+file rename -force $::env(EXTRACT_SPEF).tmp $::env(EXTRACT_SPEF)
+puts "extract_spef: $nets nets of $routed routed in $::env(EXTRACT_SPEF)"
