@@ -246,13 +246,14 @@ include $(sort $(wildcard make/*.mk))
 
 # Full sign-off from a clean checkout: the layout to GDS, the views, the sign-off command and
 # the project's own checks. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
 OWN_CHECKS := check-final check-clock-tree sim-scan sim-reset sim-occ
 
 signoff: finish
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full > $(SIGNOFF_OUT)/full.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/full.log; \
 	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
 	for check in $(OWN_CHECKS); do \

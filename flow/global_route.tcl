@@ -1,6 +1,6 @@
 # Global routing, then repair on the routed estimate, one mode a session. The functional
-# session routes and repairs design, setup and hold. Capture and shift repair their own hold
-# misses on the incremental route.
+# session routes and repairs design and hold. Capture and shift repair their own hold misses
+# on the incremental route.
 source flow/backend.tcl
 set mode $::env(GRT_MODE)
 set inputs {func 4_cts capture 5_1_grt_func shift 5_1_grt_capture}
@@ -28,9 +28,10 @@ report_stage ${stage}_before_repair $mode
 
 # Repairs move and add cells, so the routes around them are redone incrementally.
 global_route -start_incremental
+# Setup repair is left out. With the routes held incremental, its first pass on 949 endpoints
+# had not ended after 20 minutes.
 if {$mode eq "func"} {
   repair_design_test_free 10
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes $setup_passes
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 } else {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -76,3 +76,27 @@ flow/backend.tcl), in the ECO stage and in the reports of routed stages. The tes
 -204.7 ps for the path above and -14.3 ps for the worst hold at FF, as sign-off did. So the
 setup loss after the clock tree, which the global-route estimate had shown (-220.8 ps), was
 never repaired, and the routed layout still had it.
+
+Patch metal lost after extraction
+---------------------------------
+
+The sign-off DRC of the same layout found M2.S.6 (431), M3.S.6 (2,376), V1.M2.EN.2 (33,955) and
+V1.S.3 (5) markers that stock blocks do not have, although the detailed router had ended with
+no violation. The router's database (5_route.odb, written to DEF) held 153,748 patches, the
+small rectangles of metal that it adds for minimum area and end-of-line rules. The ECO stage's
+database and final.def held none. ``extract_parasitics`` rewrites the wires of every net that
+it measures and drops the patches, and the ECO stage extracted and then wrote its database. A
+session that read 5_route.odb, extracted and wrote a DEF reproduced it (no patch left). In a
+10 x 10 um window the kit's deck gave::
+
+    window 76-86 x 20-30 um       M2.S.6   M3.S.6   V1.M2.EN.2
+    final database                    41       82          416
+    router's database (5_route)        0        0            5
+
+The same rewrite left 3 nm wire ends with no extension, which KLayout joined to their
+neighbours while streaming, so 32 M2 pieces were missing from the GDS. Extraction now runs in
+a session of its own (flow/extract_spef.tcl), which writes a SPEF and no database, and the
+ECO stage writes its database before any extraction. The streaming step also splits paths
+that KLayout joins back into one path per segment, with the database's end extensions. This
+probably also explains the 1,177,677 violations that the first ECO's detailed route started
+from, since that ECO extracted before routing; it was not rerun to confirm.
