@@ -135,3 +135,25 @@ Routed figures
 
 So mclk misses insertion (417 and 447 ps against 350) and skew (106 ps against 80) at SS, and
 uclk misses skew (87 ps) while meeting insertion.
+
+Enables of split gates and setup after the tree
+-----------------------------------------------
+
+Commit 4b3c8d0 gives the split gates' clock pins 130 ps of early latency during placement
+repair (the loss measured after the previous tree), uses ICGx5 clones of at most 16 sinks
+within 40 um, buffers the clock ports and runs tclk to each controller through repeaters.
+Placement then met setup to -29.9 ps (mclk, 50 endpoints) with ideal clocks, and the built tree
+gave -123.4 ps (438 endpoints) in func at SS, against -180.9 ps on the previous tree. The worst
+paths still end at gate enables (_107413__split7/ENA).
+
+A trial on that tree's database (4_cts.odb, placement estimates, four threads, not part of the
+flow) ran ``repair_timing -setup`` with the routes not yet built::
+
+    EXP start       wns -123.4      462 endpoints
+    EXP after300    wns  -22.9      11.5 minutes, 802 threshold swaps, 93 upsized
+    EXP after1500   wns   +2.8      4 more minutes
+
+The same repair in the global-route session, with the routes held incremental, had not ended
+its first pass after 20 minutes and was stopped, so the flow of this run repairs no setup after
+the tree. The next run repairs setup in the tree stage, after hold-free design repair and
+before hold repair, bounded at 1,800 iterations.

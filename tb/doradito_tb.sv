@@ -109,6 +109,7 @@ module doradito_tb;
     test_mode = pin_value["test_mode"];
     test_double_pulse = pin_value["test_double_pulse"];
     models_on = pin_value["models_on"];
+    u_ahb.enable = pin_value["models_on"];
   end
 
   // Fast clock edges and output changes during one capture. An output of a fast domain may move
