@@ -22,6 +22,10 @@ Run                             Commit   Stage      mclk WNS (ps)  uclk WNS (ps)
 ``place``, macros on M4 tracks  e0c505f  placement  +0.2           +91.8        0        n/a     n/a       12,119
 ``cts``, macros on M4 tracks    e0c505f  clock tree -180.9         -7.0         -34,890  -20.0   n/a       n/a
 ``route``, global route         e0c505f  global rt. -220.8         -13.1        -58,660  met f   0         13,882
+``place``, ports buffered       71e718a  placement  -29.9          +23.4        -393     n/a     n/a       12,201
+``cts``, ICGx5 clones           4b3c8d0  clock tree -123.4         -82.3        -16,580  -15.5   n/a       n/a
+``route``, global, three modes  3da1574  global rt. -143.6         -76.9        -27,826  met     0         n/a
+``finish``, routed, extracted   3da1574  routed     -129.2         -31.2        -21,522  -24.8   0         13,966
 =============================== ======== ========== ============== ============ ======== ======= ========= ==========
 
 "f" marks a hold figure of the func mode alone, where the other modes were not timed at that
@@ -32,3 +36,7 @@ committed later (in b33b837), so it cannot be repeated exactly from the history.
 overflow appear once the design is routed. runs/cell_counts.rst has the cell counts by unit and
 the choice of the command queue depth. runs/placement.rst gives the causes and fixes between
 the placement runs.
+
+RTL freeze is declared at commit 71e718a, the last RTL change (the tag entry's constant bits,
+called for by the sign-off rtl check). Later RTL changes need a reason from a report, a review
+or a failing test.

@@ -55,3 +55,36 @@ The gate simulation, power and drop checks could not start, because synthesis sp
 vector port into escaped single-bit ports (``splitnets -ports``), which the bench cannot
 connect. Synthesis now keeps the vector ports. The setup figure is the one that the flow's own
 routed report had missed (runs/routing.rst, extracted timing in the flow).
+
+Second sign-off run
+===================
+
+``signoff run signoff/doradito.toml -D layout=build/doradito2 --record`` on the layout built
+from an empty build folder by ``make finish`` with the flow of commit 3da1574 (RTL of commit
+71e718a). The views and our own checks ran beside it as their make targets. The run read the
+previous pending list, so the five checks below marked "pass*" failed only on a pending row
+that no longer had a miss under it; those rows are gone.
+
+========== ======= =============================================================================
+Check      Result  What it said
+========== ======= =============================================================================
+structure  pass*   the three listed unread inputs, nothing else
+crossings  pass*   every crossing listed, with its scheme's structure
+lvs        pass*   every pin and port on its database net; no wire missing from the GDS
+drc        pass*   no judged marker in 114 windows (70,412 markers in 17 rules that stock blocks
+                   also break are not judged)
+rtl        pass*   17,107 of 17,129 next states proved, 22 on random cycles with no difference
+power      pass    148.4 mW on the mixed part of the workload
+gatesim    fail    final/test=occ: the register-port monitor judges outputs during shift; a
+                   rerun after turning the monitor off with the models still failed
+ir         fail    VDD 3.13%, VSS 3.08% against 3%, at the register files of the top band
+slack      open    setup -129.2 ps (mclk, 602 endpoints), hold -24.8 ps (shift, FF)
+clocks     open    clock-pin slew 95.9 ps at TT on 44 pins against 60
+electrical open    split gates' SE pins at 0.355 ns against 0.32
+others     pass    lock, size, design, bench, equiv, coverage, placement, grid, parasitics,
+                   corners, macros, mutants, constrained, exceptions, sdc, routing, goals
+========== ======= =============================================================================
+
+The verdict line read ``SIGNOFF FAIL`` because of the stale rows and the gate-level miss.
+``--record`` wrote 18 figures to runs/signoff.csv (setup -0.129 ns, hold -0.025 ns, 148.4 mW,
+cell area 13,965.8 um2, 843,617 um of wire).

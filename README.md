@@ -5,85 +5,86 @@ Doradito is one slice of a 128 MB memory-side cache built in a stacked DRAM die.
 serves the line from its 8 MB share of the stacked DRAM over one DFI-style pseudo-channel. Misses
 are fetched from main memory over the mesh, and dirty victims are written back. It is one flat
 block, `doradito`, in ASAP7 at 900 MHz (mclk), with a 1.1 GHz mesh clock (uclk), a 250 MHz
-AHB-Lite register port (hclk) and a 100 MHz test clock (tclk), 21 SRAM macros and about 73,500
+AHB-Lite register port (hclk) and a 100 MHz test clock (tclk), 21 SRAM macros and about 75,400
 standard cells after placement (93,000 with the clock trees and hold buffers).
 
 ![Routed layout](doc/images/doradito_routed.png)
 
-The picture is the routed layout, M2 to M7 only, rendered from build/doradito/final.gds by
+The picture is the routed layout, M2 to M7 only, rendered from the final GDS by
 flow/picture_gds.py and copied to doc/images by hand. The twelve 256x128 macros stand in two
 rows of six in the middle band, and the nine register files along the foot of the north band.
 
 ## Status
 
-The block is **not signed off**. The whole flow has run once to a routed, filled and streamed
-layout (`make finish`): clock trees, global and detailed routing with no violation, a scripted
-ECO stage that for now only reports, fill and GDS. Setup is met in every mode at SS with our
-own extraction, and hold is not: see the table. The clock trees miss the skew and insertion
-targets on mclk. The first `signoff run` with every group was still running when this was
-written: of the checks that had finished, lock, size, design, bench, coverage, mutants, equiv,
-placement, grid, macros, parasitics, corners, sdc, constrained and exceptions pass, and structure,
-crossings, lvs, drc, electrical, rtl and clocks fail
-(runs/signoff.rst). Every
-miss stands in signoff/pending.
+The block is **not signed off**. The flow has run from an empty build folder to a routed,
+filled and streamed layout (`make finish`, flow of commit `3da1574`, RTL of commit `71e718a`),
+and the sign-off command ran on it with every group (runs/signoff.rst). Structure, crossings,
+LVS, DRC, the RTL-to-netlist comparison and power now pass beside the checks that passed
+before. Setup after the clock tree, IR drop, clock-pin slew, the slew of the split gates'
+enables and one gate-level run are still missed, and each stands in signoff/pending.
 
-Figures below come from commit `cf88b36` and the runs named in the last column.
+RTL freeze is declared at commit `71e718a`. From here an RTL change needs a reason from a
+report, a review or a failing test.
+
+Figures below come from the layout of commit `3da1574` (runs named in the last column).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, `bench_dram_lines_per_kcycle` | at least 500 | 500 (read stream 500, write stream 500) | `make signoff-function`, test=workload |
-| Testbench, 12 runs | all pass, under 40 s | 12 of 12 pass, 12 s of simulation | same |
+| Testbench, 12 runs | all pass, under 40 s | 12 of 12 pass, 8 s of simulation | same |
 | Coverage, lines and branches | at least 90% | 99.4%, 98.6% | same |
 | Mutants, all modules | at least 26 of 30 | 28 of 30 | same |
 | Mutants, control logic | at least 14 of 20 | 19 of 20 | same |
-| Placed setup WNS at SS, func and capture (ideal clocks) | -55 ps mclk, -45 ps uclk | +0.2 ps mclk, +91.8 ps uclk | `make place` |
-| Setup at SS after the clock tree, func and capture | closed | mclk -180.9 ps (794 endpoints), uclk -7.0 ps (7), hclk met | `make cts`, runs/clock_tree.rst |
-| Hold at SS and FF after the clock tree | closed | func and capture met, shift -20.0 ps (224 endpoints) | same |
-| Setup at SS, routed, our extraction | closed | met in func, capture and shift (worst +24.3 ps, mclk) | `make finish`, reports/final_*.summary |
-| Hold at SS and FF, routed, our extraction | closed | func FF: mclk -25.1 ps (165 endpoints), uclk -17.7 ps (75), hclk -2.0 ps (9); capture alike plus tclk -17.8 ps; shift -179.7 ps at SS (276 endpoints) | same, runs/routing.rst |
-| Detailed routing | no violation | 0 violations, no antenna rule in the kit | `make route`, runs/routing.rst |
-| Global routing | no overflow | 0 overflow, 26% of M2 to M7 used | same |
-| Skew 80 ps, insertion 350 ps per fast domain, func and capture | within | routed, extracted, SS: mclk skew 106 ps, insertion 417 ps (447 in capture); uclk skew 87 ps, insertion 287 ps (315 in capture); FF: mclk 85 ps and 295 ps, uclk 59 ps and 187 ps | `make check-clock-tree`, runs/clock_tree.rst |
-| SLVT share | at most 35% | 3.1% of cells (2,888 of 92,763), final layout | `make check-final` |
-| Outline aspect, starting utilization | 1.6:1, 56% | 1.60 (178.9 x 286.5 um core), 56.0% | `make check-floorplan` |
-| Scan chains | 32, none crossing a domain | 32 (22 mclk, 9 uclk, 1 hclk), shift simulation through every chain passes on the final netlist | `make check-floorplan`, `make sim-scan` |
-| Four-state reset check | no control output unknown | 19 of 19 judged outputs known, on the synthesized and final netlists | `make sim-reset` |
-| Controller pulses, netlist simulation | exactly 1 or 2 full-width pulses | counts, edges and return to tclk right; the low phase between two pulses is 6 to 7 ps shorter than the functional clock's, against our 5 ps allowance (routed netlist, extracted delays) | `make sim-occ` |
-| Static IR drop per rail | at most 3% | no result yet (sign-off run open) | open |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chains | all written (Liberty in one session a corner, from SDCs without driving cells) | `make views` |
-| Cell count | planned 50,000, ceiling 100,000 | 73,536 placed, 92,763 routed (16,650 hold buffers among them) | runs/cell_counts.rst, `make check-final` |
-| Utilization, final | starts at 56% | 64.2% of the core (cells and macros, no fill) | `make check-final` |
+| Gate-level runs, synthesized and final netlists | all pass | synthesized 12 of 12; final 11 of 12 (test=occ fails, a bench monitor during shift) | `signoff run`, gatesim |
+| Placed setup WNS at SS (ideal clocks) | -55 ps mclk, -45 ps uclk | -29.9 ps mclk, +23.4 ps uclk | `make place` |
+| Setup at SS, routed, extracted | closed | mclk -129.2 ps (602 endpoints), uclk -31.2 ps (1); no setup repair after the tree yet | `signoff run`, slack |
+| Hold at SS and FF, routed, extracted | closed | func and capture -5.4 ps (19 endpoints, FF), shift -24.8 ps (57, FF) | same |
+| Detailed routing | no violation | 0 violations; sign-off routing passes | `make route`, `signoff run` |
+| Global routing | no overflow | 0 overflow | `make route` |
+| DRC and LVS | clean | pass (DRC on 114 of 570 windows, as the command draws them) | `signoff run` |
+| Static IR drop per rail | at most 3% | VDD 3.13%, VSS 3.08% | `signoff run`, ir |
+| Power, mixed workload | reported | 148.4 mW | `signoff run`, power |
+| Skew 80 ps, insertion 350 ps per fast domain | within | SS: mclk skew 104 ps, insertion 420 ps (450 in capture); uclk skew 86 ps, insertion 279 ps (308); FF: mclk skew 92 ps, uclk 60 ps | `make check-clock-tree` |
+| Clock-pin slew at TT | at most 60 ps | 95.9 ps on 44 of 17,068 pins | `signoff run`, clocks |
+| SLVT share | at most 35% | 5.2% of cells (4,820 of 93,025) | `make check-final` |
+| Outline aspect, starting utilization | 1.6:1, 56% | 1.60 (179.1 x 286.7 um core), 56% | `make check-floorplan` |
+| Scan chains | 32, none crossing a domain | 32, shift simulation through every chain passes on the final netlist | `make sim-scan` |
+| Four-state reset check | no control output unknown | every judged output known, synthesized and final netlists | `make sim-reset` |
+| Controller pulses, netlist simulation | exactly 1 or 2 full-width pulses | counts, spacing and return to tclk right; low phase between two pulses 5 to 7 ps shorter than the functional clock's, against our 5 ps allowance | `make sim-occ` |
+| Cell count | planned 50,000, ceiling 100,000 | 64,967 synthesized, 75,364 placed, 93,025 routed | `signoff run`, `make check-final` |
+| Utilization, final | starts at 56% | 64.2% of the core | `make check-final` |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), two Murphi
-models run clean (model/README.rst), all RTL units, the self-checking testbench with twelve
-runs, a reference model and a directed step for every model counterexample and review case,
-constraints for func, shift and capture, and the flow through placement with scan insertion and
-32 chains. The flow after placement (clock trees, global and detailed routing, a scripted ECO
-stage, fill and GDS), the hand-off views and `make signoff` are written.
+Closed: the specification (doc/plan.rst, doc/interface.rst, doc/design_review.rst), the two
+Murphi models, all RTL units, the testbench and reference model, constraints for func, shift
+and capture, the whole flow to GDS with its hand-off views, the list of clock-domain crossings
+(signoff/crossings.toml), and the sign-off checks named in the status above.
 
 Open:
-- Hold is not closed after routing (table above). The ECO stage's repair is switched off: its
-  one run with repair left 1,177,677 violations at the start of the incremental detailed route
-  (runs/routing.rst). The shift misses come from the hclk registers, which the shift balance
-  put 100 ps after the mclk registers in the tclk tree.
-- The mclk clock tree misses insertion (417 ps in func, 447 ps in capture at SS, against 350)
-  and skew (106 ps against 80), and the uclk tree misses skew (87 ps). Split clock gates sit one level deeper than ungated
-  registers. runs/clock_tree.rst has the runs and the next attempt.
-- In the pulse simulation of the routed netlist, the low phase between two capture pulses is 6
-  to 7 ps shorter than the functional clock's, over our 5 ps allowance: the controllers' gate,
-  OR gate and mux fall slower than they rise.
-- IR drop, DRC, LVS and power come from the sign-off run, which is open (below).
-- pdngen warns about missing M4 to M5 vias at the macro edges; the routed grid has not been
-  through the sign-off DRC yet.
-- RTL freeze is not declared: the hold and clock work above may still call for RTL changes
-  (the clock controllers' cells, for one).
-- Cell count is 32% above the plan's 50,000 before the tree, and 86% above it routed, mostly
-  hold buffers; the ceiling of 100,000 is met.
+- Setup after the clock tree: the flow repairs no setup once the tree is built. A trial repair
+  on the tree's database reached +2.8 ps from -123.4 ps in 16 minutes (runs/clock_tree.rst) and
+  goes into the tree stage in the next run.
+- Hold misses of 5 to 25 ps after detailed routing; the ECO stage reports only. Its repair
+  path now keeps the routed wires (extraction runs in a session of its own), and has not been
+  run since.
+- The clock trees miss skew (mclk 104 ps, uclk 86 ps) and mclk misses insertion (420 ps), after
+  three structures (runs/clock_tree.rst). Clock-pin slew at TT reaches 95.9 ps on 44 pins.
+- IR drop is 0.13 points over 3% at the register files of the top band.
+- The SE pins of some split clock gates see 0.355 ns of slew against 0.32.
+- The capture pulses' low phase is 5 to 7 ps short of the functional clock's at the leaves,
+  over our 5 ps allowance: the controllers' gate, OR gate and mux fall slower than they rise.
+- The gate-level capture run fails on the final netlist: the register-port monitor judges the
+  outputs while the scan chains shift. Turning the monitor off with the other models did not
+  cure it; the check that fires is outside that enable.
+- Weaknesses that no check measures: the FIFO heads feed some pipeline flops on every edge
+  without an enable (listed as scheme "other" in signoff/crossings.toml), and the tag
+  pipeline's assertion tag_to_queue fires before the first reset when an RTL simulation starts
+  every flop at 1.
 - Three mutants survive while both bars pass (the correction table of way 1, the RRIP read
   enable stuck on, and P2's valid stuck on in the P3 tag row).
-- The testbenches of the scan shift and reset simulations repeat their netlist hookup.
+- `make signoff` as one command has not run end to end on this layout; its parts (`make
+  finish`, `make views`, the same `signoff run` and each own check) ran one by one.
 
 ## Tools
 
