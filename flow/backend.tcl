@@ -150,6 +150,7 @@ proc read_spef_corners {spef} {
 
 proc read_routed_parasitics {odb spef} {
   global build
+  file mkdir $build/logs
   set log $build/logs/[file rootname [file tail $spef]].extract.log
   if {[catch {exec env EXTRACT_DB=$odb EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash \
         flow/extract_spef.tcl > $log 2>@1} message]} {

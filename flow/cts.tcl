@@ -19,8 +19,10 @@ foreach {domain root} {mclk u_mclk_occ.u_root_mux.u_mux uclk u_uclk_occ.u_root_m
 }
 
 # The tree builder gives macros a separate tree of their own, clocked well ahead of the
-# registers. Take the macro clock pins off before the tree and hang each one on the nearest
-# leaf of its domain's register tree after it, so macros and registers share one insertion.
+# registers. Take the macro clock pins off before the tree and give each one a leaf buffer of its
+# own after it, beside the pin and driven from the same branch as the nearest register leaf, so
+# macros and registers share one insertion. Hung directly on that leaf, up to three macro pins
+# 40 to 60 um away slowed its clock edges to 96 ps at TT.
 set detached {}
 foreach iterm [macro_clock_iterms] {
   set net [$iterm getNet]
@@ -49,6 +51,7 @@ clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -root_buf $c
   -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter \
   -repair_clock_nets -no_insertion_delay
 
+set macro_leaf_count 0
 foreach entry $detached {
   lassign $entry iterm root_name
   set root [$block findNet $root_name]
@@ -72,9 +75,32 @@ foreach entry $detached {
   if {$best eq ""} {
     error "cts: no register leaf under $root_name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_buffer ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_buffer [$leaf_iterm getInst]
+    }
+  }
+  set branch [[$leaf_buffer findITerm A] getNet]
+  incr macro_leaf_count
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_leaf_buffer] clkbuf_macro_$macro_leaf_count]
+  # beside the macro edge that holds the pin, outside the halo
+  set macro_box [[$iterm getInst] getBBox]
+  set gap [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clknet_macro_$macro_leaf_count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  puts [format "cts: %s/%s on its own leaf from %s, nearest leaf driver %.1f um away" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$branch getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Port budgets now count from the built tree's mean arrival, so the constraints are read again.
@@ -87,9 +113,15 @@ report_clock_skew -digits 1 > $reports/4_1_cts_skew.rpt
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
-# Setup is repaired after global routing. Here, with every clock propagated in two corners,
-# repair_timing -setup spent 25 minutes on its first pass without finishing it.
 repair_design_test_free 10
+# Setup repair on the built trees, with placement estimates and no incremental routing: with
+# incremental routing it had not finished a pass after 20 minutes. A trial on the tree stage's
+# database of the second full run went from -123.4 ps to -22.9 ps in the first call, which
+# ends when its iteration budget is spent on the worst endpoints, and to +2.8 ps in the second,
+# which starts again from the endpoints left (runs/clock_tree.rst). Most moves were threshold
+# swaps. Hold is repaired after it, in this mode and in the test modes.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_iterations $setup_iterations_first
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_iterations $setup_iterations_second
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -21,11 +21,15 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts "eco $mode: worst setup [sta::format_time $setup_slack 1] ps, worst hold [sta::format_time $hold_slack 1] ps before repair"
 
+# Slews over the limit with the extracted wires, test pins free as in the tree stage
+set slew_violations [sta::max_slew_violation_count]
+puts "eco $mode: $slew_violations pins over their slew limit before repair"
+
 # Repair is off. With it on, the three sessions added 1,134 to 1,975 buffers each, and the final
 # detailed route of the 6,142 touched nets started from 1,177,677 violations (runs/routing.rst).
 # Until that is understood the stage only reports, and the routed database passes through.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
-if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0)} {
+if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)} {
   # Cell state before the repair, to find what it moved, resized or added
   set before {}
   foreach inst [$block getInsts] {
@@ -38,6 +42,9 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0)} {
   global_route -start_incremental
   # Setup paths are the same in func and capture, so setup is repaired in func alone, with a
   # bounded effort: an unbounded one after the tree did not finish its first pass in 25 minutes.
+  if {$slew_violations > 0 && $mode eq "func"} {
+    repair_design_test_free 5
+  }
   if {$setup_slack < 0 && $mode eq "func"} {
     set eco_setup_passes 5
     set eco_setup_tns_percent 5

@@ -16,7 +16,8 @@ set clock_gate_max_span 40
 set clock_gate_master ICGx5_ASAP7_75t_SL
 set hold_margin 8
 set setup_margin 5
-set setup_passes 30
+set setup_iterations_first 300
+set setup_iterations_second 1500
 
 # routing
 set layer_adjustment {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}

@@ -184,7 +184,8 @@ module doradito_ahb (
         end
       end
     end else begin
-      if (hclk_rst_n && reset_edges == 0 && (!ahb_hreadyout || ahb_hresp)) begin
+      // Off with the other models: while the scan chains shift, the port's flops hold chain data.
+      if (enable && hclk_rst_n && reset_edges == 0 && (!ahb_hreadyout || ahb_hresp)) begin
         fail("hreadyout low or hresp high with no transfer in its data phase");
       end
       start_next();
