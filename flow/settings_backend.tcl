@@ -21,7 +21,7 @@ set setup_iterations_second 1500
 
 # routing
 set layer_adjustment {M2 0.45 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
-set backend_thread_count 8
+set backend_thread_count 14
 set route_iterations 64
 
 # finishing
