@@ -28,12 +28,17 @@ puts "eco $mode: $slew_violations pins over their slew limit before repair"
 # Repair is off. With it on, the three sessions added 1,134 to 1,975 buffers each, and the final
 # detailed route of the 6,142 touched nets started from 1,177,677 violations (runs/routing.rst).
 # Until that is understood the stage only reports, and the routed database passes through.
+# A threshold swap keeps every pin and obstruction of the cell, so a swapped cell keeps its wires.
+proc footprint {inst} {
+  return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+}
+
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
 if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)} {
   # Cell state before the repair, to find what it moved, resized or added
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [list [footprint $inst] [$inst getLocation]]
   }
 
   dict for {layer adjustment} $layer_adjustment {
@@ -58,7 +63,7 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        [lindex [dict get $before $name] 0] eq [footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -71,7 +76,7 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    set now [list [footprint $inst] [$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
       continue
     }
@@ -104,8 +109,30 @@ foreach net [$block getNets] {
   }
 }
 puts "eco $mode: $unrouted nets to route"
-if {$mode eq "shift" && $unrouted > 0} {
-  detailed_route -droute_end_iter $route_iterations -output_drc $reports/6_eco_drc.rpt -verbose 1
+
+# Each session routes its own changes, so the next one extracts finished wires. The router can
+# stop on a pin that it finds no access to (DRT-1231), on a cell that the repair did not touch;
+# that pin's net loses its wires and the route starts again.
+set attempts 0
+while {$unrouted > 0} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $route_iterations -output_drc $reports/${stage}_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  incr attempts
+  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "eco $mode: detailed route failed: $message"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set slash [string last / $pin_name]
+  set pin_inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set pin_net [[$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "eco $mode: no access to $pin_name, [$pin_net getName] routed again"
+  if {[$pin_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$pin_net getWire]
+  }
 }
 check_placement -verbose
 write_db $build/$stage.odb

@@ -157,3 +157,41 @@ The same repair in the global-route session, with the routes held incremental, h
 its first pass after 20 minutes and was stopped, so the flow of this run repairs no setup after
 the tree. The next run repairs setup in the tree stage, after hold-free design repair and
 before hold repair, bounded at 1,800 iterations.
+
+Macro clock pins on leaves of their own
+---------------------------------------
+
+In the routed layout of commit 3da1574, 44 clock pins of mclk registers reached 95.9 ps of slew
+at TT against 60 ps (u_dfi_path.dfi_wrdata[97]_reg/CLK). They sat on register leaves that had
+also taken macro clock pins after the tree. The tree stage's log of that run shows leaves with
+two or three macro pins, some far from the leaf buffer::
+
+    cts: g_inbound\[1\].u_buffer.u_macro/rclk on clknet_leaf_59_mclk_root, driver 14.8 um away
+    cts: g_outbound\[0\].u_buffer.u_macro/wclk on clknet_leaf_59_mclk_root, driver 31.7 um away
+    cts: u_tag_pipe.g_state\[3\].u_state.u_macro/clk on clknet_leaf_143_mclk_root, driver 59.0 um away
+
+From commit 111f2ab each macro clock pin gets a leaf buffer of its own (the tree's leaf cell,
+BUFx16f), placed outside the macro's halo beside the pin and driven from the branch net that
+drives the nearest register leaf. A macro's clock then passes the same number of buffers as a
+register's. A session on the tree database of 3da1574 that detached the 30 macro clock pins and
+ran this part of flow/cts.tcl placed all 30 buffers and legalized them without error; timing
+and slew of the new structure come from the next full run.
+
+Setup repair in the tree stage
+------------------------------
+
+Commit 111f2ab runs the trial's two calls in flow/cts.tcl, after design repair and before hold
+repair. In the full run of commit 2ddd66e the first call ended with no violation::
+
+    final |  4 | 343 | 11 | 2 | 0 | +0.0% |  7.952 | ... | 0 | _107434__split1/ENA
+
+The hold repairs that follow (10,493 buffers in func, 124 in capture, 2,657 in shift) then
+took setup back to the figures in the stage summaries::
+
+    func slow setup {mclk} wns_ps -34.9 tns_ps -2737.8 failing_endpoints 134
+    func slow setup {uclk} wns_ps -60.3 tns_ps -226.7 failing_endpoints 7
+
+On the previous tree the same summary read -123.4 ps on mclk (438 endpoints) and +1.8 ps on
+uclk. uclk stood at +22.3 ps after the capture session and lost 82.6 ps in the shift session
+(its hold buffers and the shift balance); which paths, and whether shift hold and func setup
+can both be met on them, is still to be read from the routed reports.

@@ -100,3 +100,29 @@ ECO stage writes its database before any extraction. The streaming step also spl
 that KLayout joins back into one path per segment, with the database's end extensions. This
 probably also explains the 1,177,677 violations that the first ECO's detailed route started
 from, since that ECO extracted before routing; it was not rerun to confirm.
+
+ECO repair trial on the routed layout
+-------------------------------------
+
+A scratch run of flow/eco.tcl with ECO_REPAIR=1 on the routed database of commit 3da1574, on 8
+threads, with the slew repair of commit 111f2ab added, gave
+in its three sessions::
+
+    session   before repair                          repair
+    func      setup -129.2, hold -5.4, 98 slews      11 slew buffers, 739 cells resized (606 threshold
+                                                     swaps), setup left at -31.7 ps, 39 hold buffers
+    capture   setup +1.9, hold -21.7, 0 slews        26 hold buffers
+    shift     hold -32.6 ps, 454 endpoints           609 hold buffers
+    detailed route of 3,051 nets: 5,558 violations, then 324, then stopped in the third pass
+
+The router stopped with ``[ERROR DRT-1231] Pin u_mesh_port.u_fill_fifo.storage\[2\]\[107\]_reg/SI
+does not have access point``, on a register that the repair had not touched. The capture and
+shift sessions' "before" figures are not sign-off figures: their extraction read a database in
+which the func session's 1,801 rerouted nets had guides but no wires yet, so those nets carried
+pin loads alone. The func session also counted every threshold swap as a touched cell and
+destroyed its nets' wires (1,783 nets), although a swap keeps the cell's pins where they were.
+
+So the ECO stage of this session's full run still only reports. Before the next trial the
+stage needs three changes: a threshold swap leaves the wires alone, each session extracts only
+a fully routed database (route after each session, or repair all modes in one session), and a
+stop on DRT-1231 destroys the named pin's net and routes again.

@@ -23,6 +23,12 @@ LVS, DRC, the RTL-to-netlist comparison and power now pass beside the checks tha
 before. Setup after the clock tree, IR drop, clock-pin slew, the slew of the split gates'
 enables and one gate-level run are still missed, and each stands in signoff/pending.
 
+Commit `111f2ab` answers four of those misses: setup repair in the tree stage, a leaf buffer of
+its own for each macro clock pin, M8 and M9 straps at half the pitch (a trial on the old
+layout read 2.28% and 2.37% of drop, runs/power.rst), and a bench fix for the register-port
+monitor. A full `make signoff` of commit `2ddd66e` from a clean checkout was started with
+them; until its record lands, the figures below are those of `3da1574`.
+
 RTL freeze is declared at commit `71e718a`. From here an RTL change needs a reason from a
 report, a review or a failing test.
 
@@ -62,21 +68,25 @@ and capture, the whole flow to GDS with its hand-off views, the list of clock-do
 (signoff/crossings.toml), and the sign-off checks named in the status above.
 
 Open:
-- Setup after the clock tree: the flow repairs no setup once the tree is built. A trial repair
-  on the tree's database reached +2.8 ps from -123.4 ps in 16 minutes (runs/clock_tree.rst) and
-  goes into the tree stage in the next run.
-- Hold misses of 5 to 25 ps after detailed routing; the ECO stage reports only. Its repair
-  path now keeps the routed wires (extraction runs in a session of its own), and has not been
-  run since.
+- Setup after the clock tree. The tree stage now repairs setup: in the run of `2ddd66e` it
+  reached +8.0 ps before hold repair, and -34.9 ps (mclk, 134 endpoints) and -60.3 ps (uclk,
+  7 endpoints) after the hold repairs of the three modes, against -123.4 ps and +1.8 ps on the
+  previous tree (runs/clock_tree.rst).
+- Hold misses of 5 to 25 ps after detailed routing; the ECO stage reports only. A trial of
+  its repair on the old layout stopped in detailed routing on DRT-1231 (runs/routing.rst);
+  the stage now keeps the wires of threshold-swapped cells, routes in each session and routes
+  again after that stop, and is being tried again.
 - The clock trees miss skew (mclk 104 ps, uclk 86 ps) and mclk misses insertion (420 ps), after
   three structures (runs/clock_tree.rst). Clock-pin slew at TT reaches 95.9 ps on 44 pins.
 - IR drop is 0.13 points over 3% at the register files of the top band.
 - The SE pins of some split clock gates see 0.355 ns of slew against 0.32.
 - The capture pulses' low phase is 5 to 7 ps short of the functional clock's at the leaves,
   over our 5 ps allowance: the controllers' gate, OR gate and mux fall slower than they rise.
-- The gate-level capture run fails on the final netlist: the register-port monitor judges the
-  outputs while the scan chains shift. Turning the monitor off with the other models did not
-  cure it; the check that fires is outside that enable.
+- The gate-level capture run (test=occ) fails on the final netlist. It traces the request
+  credit over shift edges and compares it after each capture, which holds in RTL and in the
+  synthesized netlist; in the scan-inserted netlist each shift edge moves the chains instead.
+  The register-port monitor's false alarm during shift, which hid this, is fixed. A form of
+  the test that holds on a scan netlist is not written yet.
 - Weaknesses that no check measures: the FIFO heads feed some pipeline flops on every edge
   without an enable (listed as scheme "other" in signoff/crossings.toml), and the tag
   pipeline's assertion tag_to_queue fires before the first reset when an RTL simulation starts
