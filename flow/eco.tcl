@@ -125,9 +125,11 @@ while {$unrouted > 0} {
   if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error "eco $mode: detailed route failed: $message"
   }
-  set pin_name [string map {\\ {}} $pin_name]
   set slash [string last / $pin_name]
   set pin_inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$pin_inst eq "NULL"} {
+    error "eco $mode: detailed route found no access to $pin_name, an instance not in the database"
+  }
   set pin_net [[$pin_inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
   puts "eco $mode: no access to $pin_name, [$pin_net getName] routed again"
   if {[$pin_net getWire] ne "NULL"} {
