@@ -195,3 +195,17 @@ On the previous tree the same summary read -123.4 ps on mclk (438 endpoints) and
 uclk. uclk stood at +22.3 ps after the capture session and lost 82.6 ps in the shift session
 (its hold buffers and the shift balance); which paths, and whether shift hold and func setup
 can both be met on them, is still to be read from the routed reports.
+
+The worst uclk path at global route of that run starts at a read pointer and ends at a
+register file's read address::
+
+    Startpoint: u_wbh_fifo.rd_gray[1]_reg ... Endpoint: g_outbound[1].u_buffer.u_macro
+     1    0.6   17.1   59.1  407.4 ^ hold29625/Y (BUFx2_ASAP7_75t_R)
+     1    1.0   13.6   28.6  436.0 ^ hold27637/Y (BUFx2_ASAP7_75t_R)
+     1    0.8   12.4   26.8  462.7 ^ hold29626/Y (BUFx2_ASAP7_75t_R)
+                             -54.9   slack (VIOLATED)
+
+The three hold buffers (114 ps) sit on the pointer's own output, ahead of its fanout, so the
+functional read path pays for a hold fix that only the pointer's synchronizer needs. In shift
+mode that crossing is a tclk path between two trees. A hold fix at the synchronizer's input
+would leave the read path alone; the flow does not place one there yet.
