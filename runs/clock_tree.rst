@@ -206,6 +206,7 @@ register file's read address::
                              -54.9   slack (VIOLATED)
 
 The three hold buffers (114 ps) sit on the pointer's own output, ahead of its fanout, so the
-functional read path pays for a hold fix that only the pointer's synchronizer needs. In shift
-mode that crossing is a tclk path between two trees. A hold fix at the synchronizer's input
-would leave the read path alone; the flow does not place one there yet.
+functional read path pays for a hold fix made for another endpoint of that fanout. The shift
+session inserted them; its likeliest endpoint is the pointer's synchronizer in the other
+domain, which shift mode times as a tclk path between two trees, but the hold report that
+would name it was not read. A fix at that endpoint's input would leave the read path alone.
