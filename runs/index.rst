@@ -26,6 +26,9 @@ Run                             Commit   Stage      mclk WNS (ps)  uclk WNS (ps)
 ``cts``, ICGx5 clones           4b3c8d0  clock tree -123.4         -82.3        -16,580  -15.5   n/a       n/a
 ``route``, global, three modes  3da1574  global rt. -143.6         -76.9        -27,826  met     0         n/a
 ``finish``, routed, extracted   3da1574  routed     -129.2         -31.2        -21,522  -24.8   0         13,966
+``cts``, setup repair in tree   2ddd66e  clock tree -34.9          -60.3        -2,965   +1.6    n/a       n/a
+``route``, global route         2ddd66e  global rt. -72.0          -54.9        -8,570   -4.2    0         n/a
+``signoff``, routed, extracted  2ddd66e  routed     -68.8          -15.5        -6,354   -22.0   0         13,872
 =============================== ======== ========== ============== ============ ======== ======= ========= ==========
 
 "f" marks a hold figure of the func mode alone, where the other modes were not timed at that

@@ -88,3 +88,36 @@ others     pass    lock, size, design, bench, equiv, coverage, placement, grid, 
 The verdict line read ``SIGNOFF FAIL`` because of the stale rows and the gate-level miss.
 ``--record`` wrote 18 figures to runs/signoff.csv (setup -0.129 ns, hold -0.025 ns, 148.4 mW,
 cell area 13,965.8 um2, 843,617 um of wire).
+
+Third sign-off run, by make signoff
+===================================
+
+``make signoff SIGNOFF_OUT=build/signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+2ddd66e, with an empty build folder. It built the layout (setup repair in the tree stage, macro
+clock pins on leaves of their own, M8 and M9 at 10.8 um, backend stages on 14 threads), the
+views, ran ``signoff run`` with every group and then our own checks. The flow and the views took
+2 hours 32 minutes, detailed routing 42 minutes of it, and sign-off 46 minutes.
+
+========== ======= =============================================================================
+Check      Result  What it said
+========== ======= =============================================================================
+clocks     pass*   clock-pin slew 53.8 ps at TT against 60 (was 95.9 ps on 44 pins)
+ir         pass    VDD 2.28%, VSS 2.37% against 3% (was 3.13% and 3.08%)
+drc, lvs   pass    as before, on the new grid
+slack      open    setup -68.8 ps (mclk, 249 endpoints, func and capture at SS; was -129.2 ps,
+                   602); uclk -15.5 ps (was -31.2 ps); hold -2.5 ps at FF in func and capture (7
+                   endpoints), -22.0 ps in shift at FF (31); removal now meets
+electrical open    38 pins at SS over 0.32 ns, the worst 0.344 ns on a buffered 86-load net of
+                   the bank scheduler; the split gates' SE pins now meet
+gatesim    open    final/test=occ, as listed: the test's shift-edge trace does not hold on the
+                   scan-inserted netlist
+others     pass    size, structure, bench, design, equiv, coverage, crossings, grid, placement,
+                   parasitics, corners, macros, power (148.8 mW), mutants, rtl, constrained,
+                   exceptions, sdc, routing, goals
+========== ======= =============================================================================
+
+The verdict line read ``SIGNOFF FAIL`` only because the clock-pin slew row of the pending list
+had nothing left under it. That row is removed, and ``signoff run --record`` ran again on the
+same layout (build/signoff/full2); its verdict is given below when it finished within this
+record. ``--record`` wrote 18 figures to runs/signoff.csv (setup -0.069 ns, hold -0.022 ns,
+148.8 mW, cell area 13,871.5 um2, 835,927 um of wire).
