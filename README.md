@@ -10,7 +10,7 @@ standard cells when routed, clock trees and hold buffers included.
 
 ![Routed layout](doc/images/doradito_routed.png)
 
-The picture is the routed layout, M2 to M7 only, rendered from the final GDS by
+The picture is the routed layout of commit `2ddd66e`, M2 to M7 only, rendered from the final GDS by
 flow/picture_gds.py and copied to doc/images by hand. The twelve 256x128 macros stand in two
 rows of six in the middle band, and the nine register files along the foot of the north band.
 
