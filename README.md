@@ -47,7 +47,7 @@ and judged by `make signoff`.
 | DRC and LVS | clean | pass (258 rules of the deck) | `signoff run` |
 | Static IR drop per rail | at most 3% | VDD 2.28%, VSS 2.37% | `signoff run`, ir |
 | Power, mixed workload | reported | 148.8 mW | `signoff run`, power |
-| Skew 80 ps, insertion 350 ps per fast domain | within | SS: mclk skew 104 ps, insertion 420 ps (450 in capture); uclk skew 86 ps, insertion 279 ps (308); FF: mclk skew 92 ps, uclk 60 ps | `make check-clock-tree` |
+| Skew 80 ps, insertion 350 ps per fast domain | within | SS: mclk skew 106.6 ps, insertion 424.6 ps (453.9 in capture); uclk skew 78.3 ps, insertion 275.7 ps (303.8), both met; FF: mclk skew 94.3 ps, uclk 54.4 ps | `make check-clock-tree` |
 | Clock-pin slew at TT | at most 60 ps | 53.8 ps | `signoff run`, clocks |
 | SLVT share | at most 35% | 5.6% of cells (5,130 of 91,594) | `make check-final` |
 | Outline aspect, starting utilization | 1.6:1, 56% | 1.60 (179.1 x 286.7 um core), 56% | `make check-floorplan` |
