@@ -121,3 +121,8 @@ had nothing left under it. That row is removed, and ``signoff run --record`` ran
 same layout (build/signoff/full2); its verdict is given below when it finished within this
 record. ``--record`` wrote 18 figures to runs/signoff.csv (setup -0.069 ns, hold -0.022 ns,
 148.8 mW, cell area 13,871.5 um2, 835,927 um of wire).
+
+Our own checks in the same make run: check-final passed (91,594 cells, 5.6% SLVT, 64.0%
+utilization), sim-scan passed through all 32 chains, sim-reset passed, check-clock-tree failed
+on mclk only (skew 106.6 ps, insertion 424.6 ps at SS; uclk met at 78.3 ps and 275.7 ps), and
+sim-occ failed on the low phase between two capture pulses, 5 ps short on 40 leaves, as listed.
