@@ -118,8 +118,8 @@ others     pass    size, structure, bench, design, equiv, coverage, crossings, g
 
 The verdict line read ``SIGNOFF FAIL`` only because the clock-pin slew row of the pending list
 had nothing left under it. That row is removed, and ``signoff run --record`` ran again on the
-same layout (build/signoff/full2); its verdict is given below when it finished within this
-record. ``--record`` wrote 18 figures to runs/signoff.csv (setup -0.069 ns, hold -0.022 ns,
+same layout (build/signoff/full2). That run ended ``SIGNOFF OPEN doradito (not signed off):
+24 passed; open: gatesim, slack, electrical``, every miss on the pending list. ``--record`` wrote 18 figures to runs/signoff.csv (setup -0.069 ns, hold -0.022 ns,
 148.8 mW, cell area 13,871.5 um2, 835,927 um of wire).
 
 Our own checks in the same make run: check-final passed (91,594 cells, 5.6% SLVT, 64.0%

@@ -23,7 +23,8 @@ and clock-pin slew now pass, beside structure, crossings, LVS, DRC, the RTL-to-n
 comparison, power and the rest. Setup on mclk (-68.8 ps), hold at FF (-2.5 ps in func, -22.0
 ps in shift), 38 slews on one data net, and one gate-level run are still missed, and each
 stands in signoff/pending. The run's verdict line read SIGNOFF FAIL only because the pending
-list still had the clock-slew row, which nothing failed under any more; the row is removed.
+list still had the clock-slew row, which nothing failed under any more. With that row removed,
+`signoff run --record` on the same layout ended SIGNOFF OPEN, every miss listed.
 
 RTL freeze is declared at commit `71e718a`. From here an RTL change needs a reason from a
 report, a review or a failing test.
