@@ -490,7 +490,9 @@ module dllc_bank_sched #(
   logic [N-1:0]           prep_col;
   logic [N-1:0]           prep_act;
   logic [N-1:0]           prep_pre;
-  logic [N-1:0]           pick_ok;
+  logic [N-1:0]           col_pre;
+  logic [N-1:0]           older_col_pre;
+  logic [N-1:0]           older_act;
   logic [N-1:0]           pick;
   logic [N-1:0]           pick_col;
   logic [N-1:0]           older [N];
@@ -694,16 +696,20 @@ module dllc_bank_sched #(
 
   // Pick. A column or precharge picked last cycle blocks both classes in this one, and an
   // activate blocks activates. Entry state is a cycle late, so any other follow-up to the
-  // last bank is not a candidate to begin with.
+  // last bank is not a candidate to begin with. We search the age matrix once per class,
+  // straight from the candidate registers, and apply the block bits only to the two results.
+  // This keeps the block bits and their fanout out of the search, which sets the pick's depth.
   logic block_col_pre;
   logic block_act;
 
+  assign col_pre = cand_col | cand_pre;
+
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      pick_ok[i] = ((cand_col[i] || cand_pre[i]) && !block_col_pre) || (cand_act[i] && !block_act);
-    end
-    for (int i = 0; i < N; i++) begin
-      pick[i] = pick_ok[i] && !(|(pick_ok & older[i]));
+      older_col_pre[i] = |(col_pre & older[i]);
+      older_act[i]     = |(cand_act & older[i]);
+      pick[i]          = ((col_pre[i] && !block_col_pre) || (cand_act[i] && !block_act))
+                         && (block_col_pre || !older_col_pre[i]) && (block_act || !older_act[i]);
     end
   end
 

@@ -16,7 +16,6 @@ module dllc_tag_pending (
   input  logic              post_state,
   input  logic [1:0]        post_state_macro,
   input  logic [127:0]      post_state_row,
-  input  logic [1:0]        post_dirty_any,
   output logic [2:0]        free_count,
   output logic [1:0]        tag_open,
   output logic [3:0]        state_open,
@@ -61,7 +60,6 @@ module dllc_tag_pending (
   logic         repair [ENTRIES];
   logic [2:0]   age    [ENTRIES];
   logic [127:0] row    [ENTRIES];
-  logic [1:0]   dirty  [ENTRIES];
 
   logic [ENTRIES-1:0] open;
   logic [ENTRIES-1:0] slot;
@@ -114,9 +112,11 @@ module dllc_tag_pending (
     end
   endfunction
 
-  // new entries in free order (tag macro 0, tag macro 1, state)
+  // New entries in free order (tag macro 0, tag macro 1, state). The first three free entries
+  // are ranked from the entry states alone, and the late posts only choose among them.
   logic [2:0]              want;
   logic [2:0][ENTRIES-1:0] given;
+  logic [2:0][ENTRIES-1:0] free_rank;
 
   assign want[0] = post_tag[0] && !tag_open[0];
   assign want[1] = post_tag[1] && !tag_open[1];
@@ -124,12 +124,21 @@ module dllc_tag_pending (
 
   always_comb begin
     logic [ENTRIES-1:0] left;
-    left  = free;
+    left = free;
+    for (int n = 0; n < 3; n++) begin
+      free_rank[n] = lowest(left);
+      left         = left & ~free_rank[n];
+    end
+  end
+
+  always_comb begin
+    logic [1:0] taken;
+    taken = '0;
     given = '0;
     for (int n = 0; n < 3; n++) begin
       if (want[n]) begin
-        given[n] = lowest(left);
-        left     = left & ~given[n];
+        given[n] = free_rank[taken];
+        taken    = taken + 2'd1;
       end
     end
   end
@@ -215,8 +224,7 @@ module dllc_tag_pending (
       end else if (given[1][e] || tag_merge[1][e]) begin
         row[e] <= post_tag_row[255:128];
       end else if (given[2][e] || state_merge[e]) begin
-        row[e]   <= post_state_row;
-        dirty[e] <= post_dirty_any;
+        row[e] <= post_state_row;
       end
     end
   end
@@ -263,13 +271,16 @@ module dllc_tag_pending (
     end
   end
 
-  // line bits of every entry for the lookup's column
+  // Line bits of every entry for the lookup's column. The dirty summary of each way is reduced
+  // from the stored row here rather than stored with it, which keeps that reduction out of P3.
   logic [1:0] entry_line_valid [ENTRIES];
+  logic [1:0] entry_dirty_any  [ENTRIES];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       for (int j = 0; j < 2; j++) begin
         entry_line_valid[e][j] = row[e][64*j + int'(lookup_column)];
+        entry_dirty_any[e][j]  = |(row[e][64*j+32 +: 32] & row[e][64*j +: 32]);
       end
     end
     for (int m = 0; m < 4; m++) begin
@@ -277,7 +288,7 @@ module dllc_tag_pending (
       state_dirty_any[m]  = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         state_line_valid[m] = state_line_valid[m] | (entry_line_valid[e] & {2{state_pick[m][e]}});
-        state_dirty_any[m]  = state_dirty_any[m] | (dirty[e] & {2{state_pick[m][e]}});
+        state_dirty_any[m]  = state_dirty_any[m] | (entry_dirty_any[e] & {2{state_pick[m][e]}});
       end
     end
   end

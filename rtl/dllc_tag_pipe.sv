@@ -336,7 +336,6 @@ module dllc_tag_pipe #(
   logic [2:0]        table_free;
   logic [1:0]        tag_open;
   logic [3:0]        state_open;
-  logic [1:0]        post_dirty_any;
   logic [255:0]      tag_row2;
   logic [3:0][3:0]   state_pick2;
   logic [3:0][1:0]   pending_line_valid;
@@ -360,7 +359,6 @@ module dllc_tag_pipe #(
     .post_state       (post_state),
     .post_state_macro (state_macro),
     .post_state_row   (post_state_row),
-    .post_dirty_any   (post_dirty_any),
     .free_count       (table_free),
     .tag_open         (tag_open),
     .state_open       (state_open),
@@ -659,6 +657,10 @@ module dllc_tag_pipe #(
     same_set_ahead <= p3_valid && p3_set == p2_set;
   end
 
+  // dirty summary of the P4 pass's row, reduced from the row rather than registered with it
+  assign last_dirty_any = {|(last_state_row[127:96] & last_state_row[95:64]),
+                           |(last_state_row[63:32] & last_state_row[31:0])};
+
   assign ahead_tag      = same_set_ahead && p4_post_tag;
   assign ahead_state    = same_set_ahead && p4_post_state;
   assign ahead_way      = (same_set_ahead && (p4_cmd || p4_mrq)) ? (8'd1 << p4_way) : '0;
@@ -732,14 +734,16 @@ module dllc_tag_pipe #(
     end
   endfunction
 
-  // victim, the lowest eligible invalid way or else the lowest with the largest RRPV
+  // Victim, the lowest eligible invalid way or else the lowest with the largest RRPV. Each RRPV
+  // level has its own lowest-way search, and the largest level present only selects among their
+  // results. This keeps the maximum out of series with the search.
   logic [7:0]      eligible;
   logic [7:0]      empty_ways;
   logic [7:0][1:0] rrpv;
   logic [1:0]      rrpv_max;
   logic [3:0]      rrpv_seen;
-  logic [7:0]      oldest;
-  logic [7:0]      victim_pool;
+  logic [3:0][7:0] level_ways;
+  logic [3:0][7:0] level_lowest;
   logic [7:0]      victim_hot;
   logic            victim_found;
   logic            victim_dirty;
@@ -749,17 +753,24 @@ module dllc_tag_pipe #(
     empty_ways = eligible & ~tag_valid;
     rrpv       = p3_rrpv;
     for (int v = 0; v < 4; v++) begin
-      rrpv_seen[v] = 1'b0;
       for (int w = 0; w < 8; w++) begin
-        rrpv_seen[v] = rrpv_seen[v] | (eligible[w] && rrpv[w] == 2'(v));
+        level_ways[v][w] = eligible[w] && rrpv[w] == 2'(v);
       end
+      rrpv_seen[v]    = |level_ways[v];
+      level_lowest[v] = lowest(level_ways[v]);
     end
     rrpv_max = rrpv_seen[3] ? 2'd3 : rrpv_seen[2] ? 2'd2 : rrpv_seen[1] ? 2'd1 : 2'd0;
-    for (int w = 0; w < 8; w++) begin
-      oldest[w] = eligible[w] && rrpv[w] == rrpv_max;
+    if (|empty_ways) begin
+      victim_hot = lowest(empty_ways);
+    end else if (rrpv_seen[3]) begin
+      victim_hot = level_lowest[3];
+    end else if (rrpv_seen[2]) begin
+      victim_hot = level_lowest[2];
+    end else if (rrpv_seen[1]) begin
+      victim_hot = level_lowest[1];
+    end else begin
+      victim_hot = level_lowest[0];
     end
-    victim_pool  = (|empty_ways) ? empty_ways : oldest;
-    victim_hot   = lowest(victim_pool);
     victim_found = |eligible;
     victim_way   = '0;
     for (int w = 0; w < 8; w++) begin
@@ -947,13 +958,9 @@ module dllc_tag_pipe #(
     end
   end
 
-  assign post_dirty_any = {|(post_state_row[127:96] & post_state_row[95:64]),
-                           |(post_state_row[63:32] & post_state_row[31:0])};
-
   always_ff @(posedge mclk) begin
     if (post_state) begin
       last_state_row <= post_state_row;
-      last_dirty_any <= post_dirty_any;
     end
   end
 
