@@ -85,8 +85,10 @@ BACKEND := $(FLOW_COMMON) flow/settings_backend.tcl flow/backend.tcl
 BACKEND_RUN := env FAST_LIBS="$(FAST_LIBS)" $(OPENROAD)
 
 cts: place
-	@$(STAGE) 4_1_cts $(BUILD_DIR)/4_1_cts.odb $(BUILD_DIR)/stamps/3_place $(BACKEND) flow/cts.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/scan_reorder.tcl \
+	@$(STAGE) 4_0_tree $(BUILD_DIR)/4_0_tree.odb $(BUILD_DIR)/stamps/3_place $(BACKEND) flow/cts.tcl flow/clock_prep.tcl flow/clock_tree.tcl flow/scan_reorder.tcl \
 	  $(SDC_FILES) -- $(BACKEND_RUN) flow/cts.tcl
+	@$(STAGE) 4_1_cts $(BUILD_DIR)/4_1_cts.odb $(BUILD_DIR)/stamps/4_0_tree $(BACKEND) flow/cts_func.tcl \
+	  $(SDC_FILES) -- $(BACKEND_RUN) flow/cts_func.tcl
 	@$(STAGE) 4_2_cts_capture $(BUILD_DIR)/4_2_cts_capture.odb $(BUILD_DIR)/stamps/4_1_cts $(BACKEND) \
 	  flow/cts_repair.tcl $(SDC_FILES) -- env REPAIR_MODE=capture $(BACKEND_RUN) flow/cts_repair.tcl
 	@$(STAGE) 4_cts $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/stamps/4_2_cts_capture $(BACKEND) \
