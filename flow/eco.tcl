@@ -39,14 +39,13 @@ puts "eco $mode: worst setup [sta::format_time $setup_slack 1] ps, worst hold [s
 set slew_violations [sta::max_slew_violation_count]
 puts "eco $mode: $slew_violations pins over their slew limit before repair"
 
-# Repair is off unless ECO_REPAIR is 1, and the routed database then passes through. The
-# record of the routing runs has the trials with repair on.
 # A threshold swap changes only the implant layers of the cell, so a swapped cell keeps its wires.
 proc footprint {inst} {
   return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
-set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
+# ECO_REPAIR=0 passes the routed database through unchanged
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)} {
   # Cell state before the repair, to find what it moved, resized, added or removed
   set before {}
@@ -71,10 +70,13 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
   # fanout bound. The routed layout keeps the fanout that placement gave it: with the bound, the
   # repair buffered 885 nets with 1,803 buffers, and the setup repair after it started from
   # -129.0 ps instead of -68.8 ps.
+  # The margin covers the route of the nets that the repair splits, as at global route. New
+  # scan-enable nets of 54 to 61 loads routed 12% over their estimate at a margin of 5 (340 ps)
+  # and 21% over at 15 (329 ps).
   if {$slew_violations > 0 && $mode eq "func"} {
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
-    repair_design -slew_margin 5 -cap_margin 5
+    repair_design -slew_margin 25 -cap_margin 25
     set_case_analysis 0 $test_pins
   }
 
@@ -193,7 +195,7 @@ puts "eco $mode: $unrouted nets to route"
 # The router can stop on a pin that it finds no access to (DRT-1231), on a register that the
 # repair did not touch. The nets of the pins named lose their wires, keep their guides, and the
 # route starts again.
-set route_attempts 4
+set route_attempts 5
 set route_input $build/${stage}_unrouted.odb
 set route_log ""
 file mkdir $build/logs
