@@ -80,9 +80,10 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
     set_case_analysis 0 $test_pins
   }
 
-  # Setup paths are the same in func and capture, so setup is repaired in func alone, with a
-  # bounded effort: an unbounded one after the tree did not finish its first pass in 25 minutes.
-  if {$setup_slack < 0 && $mode eq "func"} {
+  # Setup paths are the same in func and capture, so capture repairs none. Shift has paths of
+  # its own, scan_en to the SE pins through its repeater chain. The effort is bounded: an
+  # unbounded one after the tree did not finish its first pass in 25 minutes.
+  if {$setup_slack < 0 && $mode ne "capture"} {
     set eco_setup_passes 5
     set eco_setup_tns_percent 5
     repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
