@@ -402,16 +402,16 @@ input of those stages), then ``make check-clock-tree`` on that layout::
     check_clock_tree: uclk  capture  SS       4964      8    184.4    235.5     51.1
     FAIL func SS: insertion mclk 373.6 ps over 350 ps at u_tag_pipe.u_pending.row[0][51]_reg/CLK
 
-========================= ================ ================ ================ ================
-Figure                    2ddd66e          afd90eb          f8a77b2          limit
-========================= ================ ================ ================ ================
-mclk skew, SS             106.6            87.6             72.1             80
-mclk skew, FF             94.3             79.2             57.7             80
-mclk insertion, func SS   424.6            397.0            373.6            350
-mclk insertion, capture   453.9            425.3            373.7            350
-uclk skew, SS             78.3             59.1             51.0             80
-uclk insertion, capture   303.8            299.7            235.5            350
-========================= ================ ================ ================ ================
+========================= ================ ================ ================ ================ ================
+Figure                    2ddd66e          afd90eb          f8a77b2          2db7e0e          limit
+========================= ================ ================ ================ ================ ================
+mclk skew, SS             106.6            87.6             72.1             63.6             80
+mclk skew, FF             94.3             79.2             57.7             47.5             80
+mclk insertion, func SS   424.6            397.0            373.6            358.9            350
+mclk insertion, capture   453.9            425.3            373.7            359.0            350
+uclk skew, SS             78.3             59.1             51.0             51.1             80
+uclk insertion, capture   303.8            299.7            235.5            233.0            350
+========================= ================ ================ ================ ================ ================
 
 Both trees now meet skew at both corners, and capture equals func, since the pulses take the
 functional mux pin. mclk still misses insertion at SS by 24 ps; the plan (Clock tree budget)
@@ -423,3 +423,25 @@ Hold buffers by session, tree stage and global route (func, capture, shift)::
     global route      204     89    10      (1, 312, 117)
 
 The func session's hold repair found 1,790 endpoints, against 8,631 in the run of afd90eb.
+
+Tree stage in two sessions
+--------------------------
+
+On the netlist of a79ed36 the tree stage stopped in its first repair::
+
+    scan_reorder: 78 buffers of the old shift paths removed
+    Signal 11 received
+     2# sta::dbNetwork::net(sta::Term const*) const
+     3# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+     4# rsz::RepairDesign::repairDriver(...)
+
+The stop repeated in a scratch copy of the stage. Without the reorder, and with the reorder but
+without the removal of its unused buffers, the same repair ran clean. Removing them through the
+timer's delete_instance and delete_net instead of odb calls stopped the same way. The stage is
+therefore split (dd1e464): 4_0_tree builds the trees, reorders the chains and writes its
+database, and 4_1_cts reads it in a new session for the repairs, which then ran clean.
+
+With the same tree scripts, the layout of 2db7e0e (its RTL changes the tag pipeline and the
+scheduler) reads an mclk insertion of 358.9 ps at SS, latest at u_tag_pipe.last_state_row[18],
+and a skew of 63.6 ps (table above). Its hold repairs inserted 4,309, 6 and 37 buffers in the
+tree stage and 133, 53 and 9 at global route (func, capture, shift).

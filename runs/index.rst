@@ -35,11 +35,16 @@ Run                             Commit   Stage      mclk WNS (ps)  uclk WNS     
 ``cts``, scripted tree          f8a77b2  clock tree -24.1          +105.6       -256     +8.0    n/a       n/a        3,897 / 226 / 74
 ``route``, global route         f8a77b2  global rt. -59.7          +82.2        -2,567   met     0         n/a        204 / 89 / 10
 ``finish``, routed, extracted   f8a77b2  routed     -67.1          +58.2        -4,664   -4.6    0         13,224     
+``cts``, depth fixes, two steps 2db7e0e  clock tree +6.5           +18.5        0        +8.0    n/a       n/a        4,309 / 6 / 37
+``route``, global route         2db7e0e  global rt. -25.7          -4.8         -1,059   +7.6    0         n/a        133 / 53 / 9
+``signoff``, ECO in three modes 2db7e0e  routed     +0.5           +16.8        0        -15.9 s 0         13,190     4 / 0 / 2
 =============================== ======== ========== ============== ============ ======== ======= ========= ========== ======================
 
 "Hold buffers" counts the buffers that the hold repairs of the func, capture and shift sessions
 inserted at that stage. "f" marks a hold figure of the func mode alone, where the other modes were not timed at that
-stage. runs/clock_tree.rst gives the clock tree runs and their figures.
+stage. "s" marks the sign-off's figure where it is worse than the flow's (shift at FF; the flow read +0.9 ps). The
+last row's slack is after the ECO stage, whose hold buffers it counts; before the ECO the routed mclk slack was -43.3 ps.
+runs/clock_tree.rst gives the clock tree runs and their figures.
 
 A star means the run used that commit's RTL with flow scripts and constraints that were
 committed later (in b33b837), so it cannot be repeated exactly from the history. DRC counts and global-route

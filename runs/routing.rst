@@ -234,3 +234,64 @@ registers, one more each attempt; the slew repair ran with scan_en free, so its 
 on the scan-enable tree, which was not checked. The capture and shift sessions were not run,
 and the trial's database was not signed off. ECO_REPAIR stays 0 in the flow until those are
 known.
+
+ECO stage in all three modes
+----------------------------
+
+The stage was run again on the routed database of f8a77b2 (scratch folder, 14 threads) with
+the slew repair's margin raised from 5 to 15, session by session as ``make eco`` runs them::
+
+    eco func: worst setup -67.1 ps, worst hold -0.4 ps before repair
+    [INFO RSZ-0034] Found 26 slew violations.            (test pins free, 15% margin)
+    [INFO RSZ-0038] Inserted 21 buffers in 25 nets.
+    [INFO RSZ-0051] Resized 456 instances: 52 up, 0 up match, 0 down, 404 VT
+    eco func: 25 cells added, 0 removed, 48 resized or moved, 385 threshold swaps, 216 nets rerouted
+    eco func: route attempt 1 stopped after 569 s    (u_ahb_regs.way_mask_reg[6]_reg/SE)
+    eco func: route attempt 2 stopped after 941 s    (u_tag_pipe.new_entry2[21]_reg/SE)
+    eco func: route attempt 3 ended after 1154 s, peak 35791.25 MB
+    eco func: worst setup -22.9 ps, worst hold 2.5 ps, 11 pins over their slew limit at the end
+    eco capture: 0 cells added, 0 removed, 0 resized or moved, 0 threshold swaps, 0 nets rerouted
+    eco shift: worst setup 344.4 ps, worst hold -4.6 ps before repair
+    eco shift: 3 cells added, 0 removed, 0 resized or moved, 0 threshold swaps, 6 nets rerouted
+
+The route stopped at the same two scan-enable pins, in the same order, as in the first trial,
+and neither register had a changed cell within 3 um. So the stops repeat exactly, and the
+retries cost two partial routes each time. The 11 pins left over the slew limit are all scan
+enables of split clock gates on two nets (wire21104 and wire21105 in the trial, 61 and 54 loads
+from one BUFx16f), which the slew repair had split. They routed to 321 to 329 ps, 21% over an
+estimate that the 15% margin had held under 272 ps. At a margin of 5 the same nets came out at
+340 ps. The stage now uses the margin of global route (25%).
+
+Capture mode found nothing to repair. The shift session's route of its 6 nets was killed by
+the kernel's out-of-memory handler at 35.7 GB, because the detailed route of the next layout
+had started beside it. So the shift session has not yet been seen to end here.
+
+ECO stage in the run of 2db7e0e
+-------------------------------
+
+The first full run with the stage on by default (``make signoff`` on a clone of 2db7e0e, 14
+threads, nothing else running in its routes)::
+
+    eco func: worst setup -43.3 ps, worst hold -1.2 ps before repair
+    eco func: 74 cells added, 0 removed, 25 resized or moved, 624 threshold swaps, 218 nets rerouted
+    eco func: route attempt 1 stopped after 603 s    (u_wbh_fifo.storage[22][28]_reg/SE)
+    eco func: route attempt 2 stopped after 1220 s   (u_bank_sched.cand_act[23]_reg/D and
+                                                      u_rsph_fifo.storage[31][0]_reg/SI)
+    eco func: route attempt 3 ended after 1387 s, peak 35960.29 MB
+    eco func: worst setup 0.5 ps, worst hold 2.4 ps, 8 pins over their slew limit at the end
+    eco capture: 0 cells added, 0 removed, 0 resized or moved, 0 threshold swaps, 0 nets rerouted
+    eco shift: worst setup -20.4 ps, worst hold -3.1 ps before repair
+    eco shift: route attempt 1 ended after 1219 s, peak 35734.71 MB
+    eco shift: worst setup -20.4 ps, worst hold 0.9 ps, 8 pins over their slew limit at the end
+
+All three sessions ended with zero routing violations, in 63, 5 and 25 minutes. The func
+session's route again stopped on pins of registers that the repair had not touched, this time a
+D and an SI pin as well as a scan enable. Of the 72 slews that the repair found at its 25% margin
+it mended all but the scan enables of the split gates _108697_ and _108699_ (one net of 45
+loads from a BUFx16f, 58 um from the farthest gate), which stayed at 320 to 323 ps.
+
+The shift session did not repair setup, which until then only func did, and shift missed it by
+20.4 ps at the end of the scan_en repeater chain (runs/setup.rst). Since 0a7ec3c the shift
+session repairs setup as well. A trial of that session on this run's capture database (stopped
+before its route) swapped the threshold of one buffer and estimated +22.7 ps. A threshold swap
+keeps the wires, so the estimate rests on the extracted parasitics.

@@ -76,3 +76,52 @@ buffer trees of up to 50 loads on the way) and the scheduler's probe paths furth
 route already read -59.7 ps. These are logic-depth paths: the ECO stage's setup repair, which
 took a layout of this kind from -68.8 to -25.8 ps in estimates, is still off by default, and no
 RTL change has been made for them.
+
+Layout of commit 2db7e0e
+------------------------
+
+Commit a79ed36 changes the RTL of the two logic-depth classes above, with the function kept
+(the bench's traces of all 12 runs are identical, and yosys and a k-induction miter prove the
+old and new units equal). The pending table reduces each entry's dirty summary from its stored
+row in P2 instead of storing it from P3, the victim choice searches each RRPV level on its own
+and lets the largest level present only select among the results, and the scheduler's pick
+applies the registered block bits after the age-matrix search instead of ahead of it. The
+ECO stage now repairs by default (2db7e0e).
+
+Worst mclk setup slack at SS in func, on the way through the flow::
+
+    stage                          f8a77b2              2db7e0e
+    placement                      -26.4 ps (48)        met
+    tree stage, after repair       -24.1 ps (24)        +6.5 ps
+    global route                   -59.7 ps             -25.7 ps (131)
+    routed, extracted, before ECO  -67.1 ps (337)       -43.3 ps (139)
+    after the ECO's func session   not run              +0.5 ps
+
+The routed misses before the ECO all end in the tag pipeline, the worst at
+u_miss_track.engine_pending, 29 cells from u_tag_pipe.mrqh_valid_reg through the miss
+tracker's engine choice. The ECO's func session resized 648 cells for setup (629 of them by
+threshold) and added 70 buffers for slews, and the extracted timing after its route met setup
+with 0.5 ps to spare.
+
+Shift mode now misses setup on tclk, at -20.4 ps on three SE pins (u_dfi_path.port_check[29]
+and two more), which the ECO does not repair. scan_en reaches them through 38 buffers in
+series, which design repair built along the net as load-slew and wire buffers. It gave +946 ps
+at the tree stage, +157 ps at global route and -20.4 ps routed (the layout of f8a77b2 had
++1,172 ps and +355 ps). The shift session of the ECO now repairs setup too (0a7ec3c), and a
+trial on this layout mended it with one threshold swap (+22.7 ps estimated). The lasting remedy
+is a buffer tree for scan_en, built like the clock trees, instead of a repeater chain.
+
+The sign-off of this layout met setup at every corner and mode (+0.5 ps on mclk at SS, and its
+shift mode at SS did not read the flow's -20.4 ps miss). It found two hold misses in shift mode
+that the flow's reports did not show::
+
+    fail hold/shift/FF: -0.01591 ns, scan_in[15] to u_ahb_regs.snap_request_reg/SI; 21 of 35534 endpoints miss
+    fail hold/shift/TT: -0.00355 ns, scan_in[15] to u_ahb_regs.snap_request_reg/SI; 2 of 35534 endpoints miss
+    fail removal/shift/FF: -0.007524 ns, uclk_rst_n to u_mclk_tx_rst.meta_reg/RESETN; 4 of 218 endpoints miss
+
+Both start at a port, whose budget counts from the clock's mean arrival (a reference register
+at 0.273 ns at FF), and end at a register clocked 55 ps (snap_request_reg, 0.328 ns) and 61 ps
+(meta_reg, 0.334 ns) later. The flow's shift session, which loads both corners, read a worst
+hold of +0.9 ps on the same database. Where the two part was not found in this session: the
+signoff command times one corner a session, and the reference register that at_mean_arrival
+picks may differ between the two.

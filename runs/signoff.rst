@@ -200,3 +200,42 @@ runs/signoff.csv holds the figures of this run. Our own checks in the same make 
 utilization), sim-scan passed through all 32 chains, sim-reset passed on both netlists, sim-occ
 passed (202 captures, every leaf's pulses as wide as its functional clock's phases), and
 check-clock-tree failed on mclk insertion only (373.6 ps at SS against 350; skew 72.1 ps).
+
+Sign-off run on the layout of 2db7e0e
+=====================================
+
+``make signoff`` on a clone of 2db7e0e with an empty build folder (backend on 14 threads). The
+clone's tree stage first stopped at a79ed36 on the repair crash (runs/clock_tree.rst), and the run
+went on from 4_0_tree once dd1e464 and 2db7e0e were pulled, before any later stage had run. The
+occ test's chain table of this layout (913116b) was written into the clone after ``make views``
+and before the sign-off step. The lock check was not applicable in that clone. Verdict::
+
+    SIGNOFF FAIL doradito (not signed off): 25 passed; failed: record; open: slack, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=========== ======= ============================================================================
+Check       Result  What it said
+=========== ======= ============================================================================
+slack       open    setup met everywhere (mclk +0.5 ps at SS); hold/shift/FF -15.9 ps and
+                    hold/shift/TT -3.6 ps (scan_in[15] to u_ahb_regs.snap_request_reg/SI),
+                    removal/shift/FF -7.5 ps (uclk_rst_n to u_mclk_tx_rst.meta_reg/RESETN)
+electrical  open    3 pins over 0.32 ns at SS, 8 at FF, in each mode; worst _108699_/SE
+                    0.3231 ns at FF
+record      fail    setup_slack_ns 0.00051 against the recorded -0.067069, wire_length_um
+                    8.916e+05 against 9.1075e+05, excepted_endpoints 23925 against 24078
+gatesim     pass    24 of 24
+ir          pass    VDD 2.28%, VSS 2.37%
+power       pass    147.75 mW
+clocks      pass    27 of 27, clock-pin slew at TT 48.2 ps
+mutants     pass    30 of 30, 19 of 20 in control logic (survivor 97, runs/mutants.rst)
+=========== ======= ============================================================================
+
+All other checks passed: size, structure, placement, design, bench, equiv, coverage,
+crossings, grid, lvs, drc, parasitics, corners, macros, rtl, constrained, exceptions, sdc,
+routing and goals. The record check failed because runs/signoff.csv still held the figures of
+f8a77b2, which this layout moved past their tolerances (setup by 67.6 ps). Our own checks in
+the same make run: check-final passed (81,902 cells, 4.2% SLVT, 62.7% utilization), sim-scan
+passed through all 32 chains, sim-reset passed on both netlists, sim-occ passed (202 captures,
+pulses as wide as the functional clock's phases, mclk high 0.580 ns and low 0.532 ns at the
+latest leaf), and check-clock-tree failed on mclk insertion only (358.9 ps at SS against 350;
+skew 63.6 ps).
