@@ -3,7 +3,7 @@ Doradito integration notes
 ==========================
 
 ``doradito`` is one flat hard block of 183.168 by 291.060 um in ASAP7. It contains 21 SRAM
-and register-file macros and 81,846 standard cells in the routed layout of commit f8a77b2,
+and register-file macros and 81,902 standard cells in the routed layout of commit 2db7e0e,
 clock trees and hold buffers included. The mesh port sits on the north edge, the PHY port on
 the south edge, and the AHB-Lite register port and the test pins on the west edge. The east
 edge has no pins. Four clocks enter the block. Each port is registered at the boundary, so the
@@ -11,8 +11,8 @@ block has no combinational path from an input to an output.
 
 The ports and their protocols are specified in the interface specification, and the inside of
 the slice in the slice specification. Figures that depend on the layout name the run that made
-them. The latest complete layout is that of commit f8a77b2, built by ``make finish`` and
-``make views`` and judged by ``signoff run`` (the sign-off run on the layout of f8a77b2). The
+them. The latest complete layout is that of commit 2db7e0e, built by ``make signoff``, which
+builds the views and runs ``signoff run`` (the sign-off run on the layout of 2db7e0e). The
 block is not signed off yet. The misses that stand in that layout are listed at the end.
 
 
@@ -40,8 +40,8 @@ end caps.
      - (2.052, 2.160) um
      - margins of 38 sites east and west and 8 rows north and south
    * - Utilization
-     - 62.8% of the core
-     - standard cells and macros, layout of f8a77b2 (``make check-final``)
+     - 62.7% of the core
+     - standard cells and macros, layout of 2db7e0e (``make check-final``)
 
 The pins are placed by interface. Their counts follow from the port widths and do not change
 between layouts.
@@ -147,8 +147,8 @@ halved to 10.8 um because the register files along the north band dropped 3.1% a
 (run record "Power grid and IR drop"). The exact strap positions are in the LEF view.
 
 The block takes the whole of the specification's 3% static drop limit (about 21 mV) on each
-rail. The sign-off IR check of the layout of f8a77b2 measured 2.28% on VDD and 2.37% on VSS,
-at the power of the mixed part of the workload run (148.5 mW in the same run). The check adds
+rail. The sign-off IR check of the layout of 2db7e0e measured 2.28% on VDD and 2.37% on VSS,
+at the power of the mixed part of the workload run (147.75 mW in the same run). The check adds
 the specification's macro powers to each macro, 2.5 mW for a 256x128 macro, 1.0 mW for a
 64x64 register file and 0.8 mW for the 128x64 one. It feeds each net at its M9 pins as ideal
 sources, so any drop in the chip grid and in the vias that land on those pins comes on top and
@@ -225,7 +225,7 @@ The chip reads the insertion of each clock from the Liberty view of the layout i
 (``max_clock_tree_path`` and ``min_clock_tree_path`` on the clock pins). The minimum on
 ``mclk`` and ``uclk`` is that of the controller flops beside the pin, and not the earliest
 register of the tree (10 to 15 ps in the views of the layout of commit 3da1574). The routed
-layout of commit f8a77b2 gave, over all register and macro clock pins below each controller
+layout of commit 2db7e0e gave, over all register and macro clock pins below each controller
 (``make check-clock-tree``, extracted parasitics, with the 5% late derate):
 
 .. list-table::
@@ -241,30 +241,30 @@ layout of commit f8a77b2 gave, over all register and macro clock pins below each
    * - ``mclk``
      - func and capture
      - SS
-     - 301.5
-     - 373.6
-     - 72.1
+     - 295.3
+     - 358.9
+     - 63.6
    * - ``mclk``
      - func and capture
      - FF
-     - 208.2
-     - 265.9
-     - 57.7
+     - 205.0
+     - 252.5
+     - 47.5
    * - ``uclk``
      - func and capture
      - SS
-     - 184.4
-     - 235.4
-     - 51.0
+     - 181.8
+     - 232.9
+     - 51.1
    * - ``uclk``
      - func and capture
      - FF
-     - 124.8
-     - 161.8
-     - 37.0
+     - 120.6
+     - 161.3
+     - 40.7
 
 The slice specification allows 350 ps of insertion and 80 ps of skew per fast domain, so mclk
-misses insertion at SS by 24 ps in this layout and meets skew. Capture and func agree, since
+misses insertion at SS by 9 ps in this layout and meets skew. Capture and func agree, since
 the pulses take the functional clock's own mux pin.
 
 
@@ -384,8 +384,8 @@ Scan chains
 
 There are 32 chains, ``scan_in[i]`` to ``scan_out[i]``, and none crosses a clock domain. Each
 scan flop is an SDFH, which shifts through its QN output, so each stage inverts. The lengths
-below are those of the layout of commit f8a77b2, as regenerated into the occ test's chain table
-in commit f4a5e67.
+below are those of the layout of commit 2db7e0e, as regenerated into the occ test's chain table
+in commit 913116b.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +401,7 @@ in commit f4a5e67.
      - 0 to 21
      - 22
      - 534 or 535
-     - 11,762
+     - 11,752
      - mclk pulses
    * - uclk
      - 22 to 30
@@ -430,14 +430,14 @@ database. After three comment lines it holds one ``chain`` line for each chain, 
 
    * - Line
      - Fields
-     - Example (layout of f8a77b2)
+     - Example (layout of 2db7e0e)
    * - ``chain``
      - index, scan_in port, scan_out port, domain, flops, 1 when ``scan_out`` returns
        ``scan_in`` inverted
      - ``chain 0 scan_in[0] scan_out[0] mclk 534 0``
    * - ``flop``
      - position from ``scan_in``, instance, 1 when the flop holds the ``scan_in`` value inverted
-     - ``flop 519 u_tag_pipe.g_error[1].u_correct.entry[14]_reg 0``
+     - ``flop 519 u_bank_sched.entry_bank[9][3]_reg 0``
 
 The flop order is set in the layout (stitched by location, then grouped by clock tap after the
 tree), so it changes with each layout. Patterns must be generated from the
@@ -677,6 +677,7 @@ What the views do not model
 * From commit ecae7bc the enable latch of each clock controller settles about 40 ps after the
   fast clock falls at the slow corner, and no mode times that margin. It holds because the
   controller's cells stand together at the clock pin.
-* The layout of f8a77b2 misses setup on mclk at SS by 67.1 ps (337 endpoints), 5 pins exceed
-  the slew limit, and the mclk tree misses insertion at SS. Hold meets in every mode at every
-  corner. The views of that layout carry these misses.
+* The layout of 2db7e0e meets setup in every mode at every corner. It misses hold in shift
+  mode at FF on two port paths (scan_in[15] by 15.9 ps, and removal from uclk_rst_n by 7.5 ps),
+  3 pins exceed the slew limit at SS (8 at FF), and the mclk tree misses insertion at SS. The
+  views of that layout carry these misses.
