@@ -233,7 +233,10 @@ mutants     pass    30 of 30, 19 of 20 in control logic (survivor 97, runs/mutan
 All other checks passed: size, structure, placement, design, bench, equiv, coverage,
 crossings, grid, lvs, drc, parasitics, corners, macros, rtl, constrained, exceptions, sdc,
 routing and goals. The record check failed because runs/signoff.csv still held the figures of
-f8a77b2, which this layout moved past their tolerances (setup by 67.6 ps). Our own checks in
+f8a77b2, which this layout moved past their tolerances (setup by 67.6 ps). A second
+``signoff run signoff/doradito.toml -D layout=build/doradito --record`` on the same layout renewed
+runs/signoff.csv and ended SIGNOFF OPEN with 25 passed (open: slack, electrical, with the same
+items; record not applicable). Our own checks in
 the same make run: check-final passed (81,902 cells, 4.2% SLVT, 62.7% utilization), sim-scan
 passed through all 32 chains, sim-reset passed on both netlists, sim-occ passed (202 captures,
 pulses as wide as the functional clock's phases, mclk high 0.580 ns and low 0.532 ns at the

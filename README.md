@@ -22,8 +22,8 @@ The block is **not signed off**. The latest layout is that of commit `2db7e0e`, 
 `make signoff` on a clone with an empty build folder (14 threads); its sign-off step ran with
 the occ test's chain table of this layout, which `913116b` commits. The verdict was
 SIGNOFF FAIL with 25 checks passed, failed only on the record of the previous layout's figures
-(runs/signoff.csv, renewed by a second run with --record), and everything open stands in
-signoff/pending. Setup now meets at
+(runs/signoff.csv). A second `signoff run --record` on the same layout renewed that file and
+ended SIGNOFF OPEN with 25 passed, and everything open stands in signoff/pending. Setup now meets at
 every corner in all three modes, with the ECO stage's repair on the routed database on by
 default. What is left open is hold in shift mode on two port paths to registers whose clock
 arrives late (scan_in[15] to u_ahb_regs.snap_request_reg/SI, -15.9 ps at FF, and removal from
