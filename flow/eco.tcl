@@ -23,11 +23,16 @@ set stage [dict get $outputs $mode]
 load_backend_stage $build/[dict get $inputs $mode].odb
 set block [ord::get_db_block]
 set_layers
-set ::clock_tree_built 1
-read_mode $mode
 set_wire_parasitics
 set input_db $build/[dict get $inputs $mode].odb
 read_routed_parasitics $input_db $build/${stage}_before.spef
+
+# The constraints come after the extracted parasitics, because the port budgets take their
+# reference register at the mean clock arrival when they are read. Read before, with wire
+# estimates, the shift mode's reference was 30 ps later than sign-off's, and this session missed
+# a hold miss of 15.9 ps at scan_in[15].
+set ::clock_tree_built 1
+read_mode $mode
 report_stage ${stage}_before $mode
 
 # Worst slacks over both corners
