@@ -93,7 +93,9 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
     set eco_setup_tns_percent 5
     repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
   }
-  repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 10
+  # A margin of 2 ps left two scan-in paths at -1.2 ps once the shift session's 56 nets were
+  # routed on the layout of 2db7e0e.
+  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
 
   # Cells that the repair left alone are locked while the new and resized ones are legalized,
   # so no routed neighbour moves.

@@ -295,3 +295,21 @@ The shift session did not repair setup, which until then only func did, and shif
 session repairs setup as well. A trial of that session on this run's capture database (stopped
 before its route) swapped the threshold of one buffer and estimated +22.7 ps. A threshold swap
 keeps the wires, so the estimate rests on the extracted parasitics.
+
+Shift session with the constraints read after the parasitics
+------------------------------------------------------------
+
+With 9cc7f78 the ECO's shift session was run again on the capture database of the 2db7e0e run
+(scratch folder, alone on the machine)::
+
+    eco shift: worst setup 17.6 ps, worst hold -15.9 ps before repair
+    [INFO RSZ-0046] Found 26 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 28 hold buffers.
+    eco shift: 28 cells added, 0 removed, 0 resized or moved, 0 threshold swaps, 56 nets rerouted
+    eco shift: route attempt 1 ended after 1107 s, peak 35630.37 MB
+    eco shift: worst setup 17.6 ps, worst hold -1.2 ps, 8 pins over their slew limit at the end
+
+The two port paths that sign-off had found (scan_in[15], and removal from uclk_rst_n) are
+mended, and the removal checks end at +3.2 ps. Two other scan-in paths (scan_in[12] and
+scan_in[7]) end at -1.2 and -0.9 ps after the route, so the session's hold margin of 2 ps is
+raised to 5.

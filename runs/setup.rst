@@ -122,6 +122,17 @@ that the flow's reports did not show::
 Both start at a port, whose budget counts from the clock's mean arrival (a reference register
 at 0.273 ns at FF), and end at a register clocked 55 ps (snap_request_reg, 0.328 ns) and 61 ps
 (meta_reg, 0.334 ns) later. The flow's shift session, which loads both corners, read a worst
-hold of +0.9 ps on the same database. Where the two part was not found in this session: the
-signoff command times one corner a session, and the reference register that at_mean_arrival
-picks may differ between the two.
+hold of +0.9 ps on the same database. The two part at the reference register. The port budgets
+count from the register that at_mean_arrival finds at the mean clock arrival when the SDC is
+read. The flow read the SDC before the extracted parasitics, with wire estimates only, and got
+u_ahb_regs.last_set[8]; sign-off reads it after them and gets u_dfi_path.check_data[131], about
+30 ps earlier at FF. A session on this layout's database and SPEF gave both answers::
+
+    SDC after the SPEF:   reference check_data[131]   scan_in[15] -15.9 ps   uclk_rst_n removal -7.5 ps
+    SDC before the SPEF:  reference last_set[8]       scan_in[15] +14.0 ps   uclk_rst_n removal +22.3 ps
+
+Since 9cc7f78 the ECO stage and the stage reports read the constraints after the parasitics. A
+trial of the ECO's shift session on this layout's capture database then saw -15.9 ps of hold and
+-7.5 ps of removal before repair, and 28 hold buffers took them to +2.1 and +4.1 ps in the
+estimate. The same order also moves the scan_en port budget, so that session read shift setup
+at +17.6 ps instead of -20.4 ps.

@@ -91,12 +91,16 @@ Open:
 - Hold in shift mode on two port paths, found by the sign-off of `2db7e0e` and not by the flow's
   own shift reports (+0.9 ps there): scan_in[15] to u_ahb_regs.snap_request_reg/SI at -15.9 ps
   (FF, 21 endpoints) and removal from uclk_rst_n to u_mclk_tx_rst.meta_reg at -7.5 ps (FF). Both
-  end at registers clocked 55 to 61 ps after the mean arrival that the port budgets count from
+  end at registers clocked 55 to 61 ps after the mean arrival that the port budgets count from.
+  The flow missed them because it read the constraints before the extracted parasitics and so
+  counted the port budgets from a later register. `9cc7f78` reads them after, and a trial of the
+  ECO's shift session then repaired both in its estimate; no layout has been built with it yet
   (runs/setup.rst).
 - Setup is closed in this layout, but by the ECO stage's repair (+0.5 ps, from -43.3 ps routed).
-  The flow's shift session missed tclk setup by 20.4 ps at the end of the scan_en repeater chain,
-  which sign-off did not read; since `0a7ec3c` the ECO's shift session repairs it (one threshold
-  swap in a trial). A buffer tree for scan_en would remove the chain.
+  The flow's shift session read a tclk setup miss of 20.4 ps at the end of the scan_en repeater
+  chain, which sign-off did not read; with the constraints read after the parasitics the flow
+  reads +17.6 ps too. Since `0a7ec3c` the ECO's shift session repairs setup as well. A buffer
+  tree for scan_en would remove the chain.
 - The mclk insertion at SS, 358.9 ps against 350, after five tree structures (runs/clock_tree.rst).
   The plan's clock tree budget gives the stages of the latest pin and proposes moving the mclk
   pin to the middle of the east edge, which the plan's pin placement does not allow today.
