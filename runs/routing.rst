@@ -313,3 +313,14 @@ The two port paths that sign-off had found (scan_in[15], and removal from uclk_r
 mended, and the removal checks end at +3.2 ps. Two other scan-in paths (scan_in[12] and
 scan_in[7]) end at -1.2 and -0.9 ps after the route, so the session's hold margin of 2 ps is
 raised to 5.
+
+The same session with the margin of 5 ps (f4040c5)::
+
+    [INFO RSZ-0032] Inserted 37 hold buffers.
+    eco shift: 37 cells added, 0 removed, 0 resized or moved, 0 threshold swaps, 74 nets rerouted
+    eco shift: route attempt 1 ended after 1051 s, peak 35413.75 MB
+    eco shift: worst setup 17.6 ps, worst hold 1.4 ps, 8 pins over their slew limit at the end
+
+Shift hold then meets at +1.4 ps (tclk) and +6.8 ps (removal) in the flow's extracted timing.
+The database was not finished or signed off, since the session's figures come from a scratch
+copy of one ECO session on the 2db7e0e run.

@@ -94,8 +94,8 @@ Open:
   end at registers clocked 55 to 61 ps after the mean arrival that the port budgets count from.
   The flow missed them because it read the constraints before the extracted parasitics and so
   counted the port budgets from a later register. `9cc7f78` reads them after, and a trial of the
-  ECO's shift session then repaired both in its estimate; no layout has been built with it yet
-  (runs/setup.rst).
+  ECO's shift session on this layout, with the hold margin of `f4040c5`, ended at +1.4 ps hold
+  after its route; no layout has been finished and signed off with it yet (runs/setup.rst).
 - Setup is closed in this layout, but by the ECO stage's repair (+0.5 ps, from -43.3 ps routed).
   The flow's shift session read a tclk setup miss of 20.4 ps at the end of the scan_en repeater
   chain, which sign-off did not read; with the constraints read after the parasitics the flow
