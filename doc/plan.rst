@@ -900,26 +900,24 @@ mux pin (Clock controller), so capture costs nothing over func.
 The tree above the leaf level is built by script (flow/clock_tree.tcl): four levels of buffers,
 each placed at the centroid of the cells it drives, and a trunk whose last buffer stands at the
 middle of the sinks. The root mux takes the pin directly. In the routed layout of commit
-f8a77b2 the latest mclk pin (u_tag_pipe.u_pending.row[0][51]_reg) reads, as the capture clock
-of its worst path (early delays at SS, ps)::
+2db7e0e the latest mclk pin (u_tag_pipe.last_state_row[18]_reg) reads, as the launch clock of
+its worst path (late delays at SS, ps)::
 
-    22.2  root mux                     (pin and mux at 28.4)
-    79.6  trunk, three buffers over 136 um
-    44.0  top level
-    50.2  second level, with 20 ps of wire
-    48.5  third level, with 20 ps of wire
-    29.6  first level
-    40.8  split clock gate and its wire
-   320.9  at the clock pin
+    35.9  pin and root mux
+    89.2  trunk, three buffers
+    47.7  top level
+    62.8  third level
+    46.0  second level
+    29.7  first level
+    47.5  split clock gate and its wire
+   358.9  at the clock pin
 
-The late arrival that the insertion limit is checked against is 373.6 ps at SS, so the tree
-misses 350 ps by 24 ps, while the skew (72.1 ps at SS, 57.7 ps at FF) now meets 80 ps. Ten
-cells stand between the pin and every register, and the trunk and the two middle levels take
-about 60 ps of wire between them. With the pin at the middle of the south edge the trunk needs
-three buffers. We propose moving the mclk pin to the middle of the east edge, which carries no
-pins, so that the trunk shrinks to about 90 um and two buffers (about 28 ps less), and the
-middle levels' wires shorten with it. Until then the mclk insertion misses the 350 ps limit at
-the slow corner.
+So the tree misses 350 ps by 9 ps, while the skew (63.6 ps at SS, 47.5 ps at FF) meets 80 ps.
+Ten cells stand between the pin and every register, and the trunk alone takes a quarter of the
+insertion. With the pin at the middle of the south edge the trunk needs three buffers. We
+propose moving the mclk pin to the middle of the east edge, which carries no pins, so that the
+trunk shrinks to about 90 um and two buffers (about 28 ps less), and the middle levels' wires
+shorten with it. Until then the mclk insertion misses the 350 ps limit at the slow corner.
 
 
 Resets
