@@ -3,7 +3,7 @@ Doradito integration notes
 ==========================
 
 ``doradito`` is one flat hard block of 183.168 by 291.060 um in ASAP7. It contains 21 SRAM
-and register-file macros and 81,902 standard cells in the routed layout of commit 2db7e0e,
+and register-file macros and 81,960 standard cells in the routed layout of release 1.0,
 clock trees and hold buffers included. The mesh port sits on the north edge, the PHY port on
 the south edge, and the AHB-Lite register port and the test pins on the west edge. The east
 edge has no pins. Four clocks enter the block. Each port is registered at the boundary, so the
@@ -11,9 +11,9 @@ block has no combinational path from an input to an output.
 
 The ports and their protocols are specified in the interface specification, and the inside of
 the slice in the slice specification. Figures that depend on the layout name the run that made
-them. The latest complete layout is that of commit 2db7e0e, built by ``make signoff``, which
-builds the views and runs ``signoff run`` (the sign-off run on the layout of 2db7e0e). The
-block is not signed off yet. The misses that stand in that layout are listed at the end.
+them. Release 1.0 is the layout of commit 9a5e280, built by ``make signoff`` on a clean
+checkout, which builds the views and runs ``signoff run`` (the release run). The block is not
+signed off yet. The misses that stand in that layout are listed at the end.
 
 
 Outline and pins
@@ -41,7 +41,7 @@ end caps.
      - margins of 38 sites east and west and 8 rows north and south
    * - Utilization
      - 62.7% of the core
-     - standard cells and macros, layout of 2db7e0e (``make check-final``)
+     - standard cells and macros, layout of 9a5e280 (``make check-final``)
 
 The pins are placed by interface. Their counts follow from the port widths and do not change
 between layouts.
@@ -147,7 +147,7 @@ halved to 10.8 um because the register files along the north band dropped 3.1% a
 (run record "Power grid and IR drop"). The exact strap positions are in the LEF view.
 
 The block takes the whole of the specification's 3% static drop limit (about 21 mV) on each
-rail. The sign-off IR check of the layout of 2db7e0e measured 2.28% on VDD and 2.37% on VSS,
+rail. The sign-off IR check of the layout of 9a5e280 measured 2.28% on VDD and 2.37% on VSS,
 at the power of the mixed part of the workload run (147.75 mW in the same run). The check adds
 the specification's macro powers to each macro, 2.5 mW for a 256x128 macro, 1.0 mW for a
 64x64 register file and 0.8 mW for the 128x64 one. It feeds each net at its M9 pins as ideal
@@ -225,7 +225,7 @@ The chip reads the insertion of each clock from the Liberty view of the layout i
 (``max_clock_tree_path`` and ``min_clock_tree_path`` on the clock pins). The minimum on
 ``mclk`` and ``uclk`` is that of the controller flops beside the pin, and not the earliest
 register of the tree (10 to 15 ps in the views of the layout of commit 3da1574). The routed
-layout of commit 2db7e0e gave, over all register and macro clock pins below each controller
+layout of commit 9a5e280 gave, over all register and macro clock pins below each controller
 (``make check-clock-tree``, extracted parasitics, with the 5% late derate):
 
 .. list-table::
@@ -384,8 +384,8 @@ Scan chains
 
 There are 32 chains, ``scan_in[i]`` to ``scan_out[i]``, and none crosses a clock domain. Each
 scan flop is an SDFH, which shifts through its QN output, so each stage inverts. The lengths
-below are those of the layout of commit 2db7e0e, as regenerated into the occ test's chain table
-in commit 913116b.
+below are those of the layout of commit 9a5e280, whose chain description equals that of
+2db7e0e, from which commit 913116b regenerated the occ test's chain table.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +430,7 @@ database. After three comment lines it holds one ``chain`` line for each chain, 
 
    * - Line
      - Fields
-     - Example (layout of 2db7e0e)
+     - Example (layout of 9a5e280)
    * - ``chain``
      - index, scan_in port, scan_out port, domain, flops, 1 when ``scan_out`` returns
        ``scan_in`` inverted
@@ -677,7 +677,7 @@ What the views do not model
 * From commit ecae7bc the enable latch of each clock controller settles about 40 ps after the
   fast clock falls at the slow corner, and no mode times that margin. It holds because the
   controller's cells stand together at the clock pin.
-* The layout of 2db7e0e meets setup in every mode at every corner. It misses hold in shift
-  mode at FF on two port paths (scan_in[15] by 15.9 ps, and removal from uclk_rst_n by 7.5 ps),
-  3 pins exceed the slew limit at SS (8 at FF), and the mclk tree misses insertion at SS. The
-  views of that layout carry these misses.
+* The layout of 9a5e280 misses setup at SS by 0.5 ps on one mclk endpoint in func and
+  capture (u_tag_pipe.u_miss_track.engine_pending[0][3]_reg/D), and the mclk tree misses
+  insertion at SS (358.9 ps against 350). Hold, recovery, removal, slews and loads meet in all
+  three modes at every corner. The views of that layout carry these misses.

@@ -242,3 +242,107 @@ passed through all 32 chains, sim-reset passed on both netlists, sim-occ passed 
 pulses as wide as the functional clock's phases, mclk high 0.580 ns and low 0.532 ns at the
 latest leaf), and check-clock-tree failed on mclk insertion only (358.9 ps at SS against 350;
 skew 63.6 ps).
+
+Release run: the layout of 9a5e280
+==================================
+
+``make signoff`` on a clean clone of commit 9a5e280 with an empty build folder (backend on 14
+threads). It ran without a stop: the flow to GDS took 3 hours (the ECO stage 96 minutes of it,
+of which the func session's three route attempts took 45), the views 9 minutes, the sign-off
+step 45 minutes and our own checks 25 minutes. Up to the routed database (5_route.odb) the run
+gave byte for byte the databases of the run of 2db7e0e, as the flow's scripts up to there had
+not changed. The occ test's chain table matched the layout's chain description. Verdict::
+
+    SIGNOFF FAIL doradito (not signed off): 26 passed; failed: electrical; open: slack;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=========== ======= ============================================================================
+Check       Result  What it said
+=========== ======= ============================================================================
+slack       open    setup/func/SS and setup/capture/SS -0.000495 ns, mrqh_valid_reg to
+                    u_miss_track.engine_pending[0][3]_reg/D, 1 of 37,762 endpoints; every
+                    other item of 66 passes, hold/shift/FF +1.4 ps (scan_in[17]),
+                    removal/shift/FF +6.8 ps
+electrical  fail    every slew and capacitance item passes (worst _108699_/SE 0.3197 ns at FF,
+                    0.317 ns at SS); failed only because the pending row doradito:electrical
+                    had nothing left under it
+record      pass    21 of 21 within 2% of the figures of 2db7e0e
+gatesim     pass    24 of 24
+ir          pass    VDD 2.28%, VSS 2.37%
+power       pass    147.75 mW at TT on the workload run
+clocks      pass    27 of 27, clock-pin slew at TT 48.2 ps
+goals       pass    500 lines per 1,000 cycles, 6 cycles from tag check to command, die
+                    53,313 um2
+mutants     pass    30 of 30, 19 of 20 in control logic (survivor 97, runs/mutants.rst)
+=========== ======= ============================================================================
+
+All other checks passed: size, structure, placement, design, bench, equiv, coverage, rtl,
+crossings, macros, grid, lvs, drc, parasitics, corners, constrained, exceptions, sdc and
+routing. Setup paths that touch the register files and SRAMs are estimates, because the macros
+have typical timing views only.
+
+The ECO stage, in its three sessions:
+
+=========== ========================= ========================= ==============================
+Session     Before (setup, hold)      Repair                    After its route
+=========== ========================= ========================= ==============================
+func        -43.3 ps, -1.2 ps         648 resizes (629 Vt       -0.5 ps, +4.7 ps, no slew over
+                                      swaps), 70 slew buffers,
+                                      25 hold buffers
+capture     -0.5 ps, +4.7 ps          3 hold buffers            -0.5 ps, +5.0 ps
+shift       +15.3 ps, -15.9 ps        36 hold buffers           +15.3 ps, +1.4 ps
+=========== ========================= ========================= ==============================
+
+The shift hold miss of 2db7e0e is closed: with the constraints read after the extracted
+parasitics, the shift session saw the -15.9 ps at scan_in[15] that sign-off had found, and
+mended it. The 8 slews over the limit are gone too, although the slew repair was the same:
+the func session's route took 271 nets where that of 2db7e0e took 229, and the 44-load scan
+enable net of the split clock gates came out at 0.3197 ns, 0.3 ps under the limit. That is
+luck of the route, not a fix. The fix is to split such nets before the ECO's design repair,
+after this release: on the routed database of this layout, with the ECO's order of steps, a
+split into clusters of at most 12 loads took three nets (80, 50 and 51 loads, 300 to 322 ps)
+with 21 BUFx4f, and the following global route put every new net under 93 ps.
+
+The one setup miss comes from the func session. Its setup repair ended at +0.9 ps on
+engine_pending[0][3] with no margin, and its hold repair (5 ps margin since f4040c5, 25
+buffers where 2db7e0e had 4) and the route then took 1.4 ps from that path. A setup margin in
+the ECO's repair is the fix, after this release.
+
+Our own checks in the same run: check-final passed (81,960 cells, SLVT 4.2%, utilization
+62.7%, cell area 13,193.7 um2), sim-scan passed through all 32 chains, sim-reset passed on both
+netlists, sim-occ passed, and check-clock-tree failed on mclk insertion only (358.9 ps at SS in
+func, 359.0 ps in capture, against 350; skew 63.6 ps at SS and 47.5 ps at FF; uclk skew 51.1 ps,
+insertion 233.0 ps).
+
+The lines behind the two open targets, from build/signoff/full.log and check-clock-tree.log::
+
+    fail setup/func/SS: -0.000495 ns (at least 0), u_tag_pipe.mrqh_valid_reg/QN to
+      u_tag_pipe.u_miss_track.engine_pending[0][3]_reg/D; 1 of 37762 endpoints miss
+    check_clock_tree: mclk  func     SS      11896     22    295.3    358.9     63.6
+    check_clock_tree: mclk  capture  SS      11896     22    295.4    359.0     63.6
+    FAIL func SS: insertion mclk 358.9 ps over 350 ps at u_tag_pipe.last_state_row[18]_reg/CLK
+
+Release bars: ``signoff run signoff/doradito.toml -D layout=build/doradito --release`` on the
+same layout, with the pending list of this run (the electrical row removed, the slack and
+clock-tree rows renewed), ended::
+
+    SIGNOFF FAIL doradito (not signed off): 27 passed; failed: slack;
+    not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the one setup endpoint fails the release. The
+record check passed against the figures of 2db7e0e. ``signoff run --record`` on the same layout,
+in a clone of its own, ended SIGNOFF OPEN with 26 passed (open: slack) and renewed
+runs/signoff.csv: setup slack -0.000495 ns (from +0.00051), hold slack +0.001405 ns (from
+-0.01591), cell area 13,193.7 um2 (from 13,189.5), wire length 891,646 um (from 891,600); the
+other figures did not move.
+
+Not run with the release: the lock check (the clone had no locked copy beside it to compare
+with; CI runs it on the project's own checkout), the Murphi models (``make model``, outside
+``make signoff``), and antenna, frozen, rebuilt, levels and faults, which had nothing to judge.
+Every own check's selftest was run on the release layout and failed as it should on its
+damaged input: slvt_swap, chain_cut and pin_east (check-final), leaf_delay and no_parasitics
+(check-clock-tree), chain_report, chain_link, unreset_flop, occ_latch, occ_count and occ_width
+(the netlist simulations), and settings_aspect, settings_layers, channel_narrow, halo_missing,
+orientation_flipped, pin_east, chain_crossing, unmatched, unclocked_flop, macro_off_grid,
+macro_overlap and supply_open (check-floorplan and the CI flow checks, on the placed
+database).
