@@ -49,6 +49,87 @@ proc footprint {inst} {
   return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
+# Loads of a net split into clusters of at most max_loads pins, halving the longer side of the
+# cluster's bounding box at its median pin until every cluster is small enough. Each element is
+# {pin_name x y}, in microns.
+proc split_clusters {pins max_loads} {
+  if {[llength $pins] <= $max_loads} {
+    return [list $pins]
+  }
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  # Ties on the coordinate are broken by name, so the split does not depend on database order.
+  set sorted [lsort -real -index $index [lsort -index 0 $pins]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_loads] \
+    [split_clusters [lrange $sorted $half end] $max_loads]]
+}
+
+# Nets whose loads the extracted wires still put over the slew threshold after repair_design.
+# repair_design finds such a net from the extracted slews but judges its buffering by wire
+# estimates, and on the layout of 2db7e0e it left the scan enables of 44 split clock gates on
+# one BUFx16f net, spread over 60 um: estimated within its 25% margin, routed at 323 ps against
+# the limit of 320. Every load of such a net goes to a cluster, and each cluster gets a buffer at
+# its centre, so the driver sees only the buffers.
+proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $min_loads} {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm $iterms {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [$iterm getName]
+      set pin [get_pins $name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      set box [$iterm getBBox]
+      lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {$worst > $threshold_ps && [llength $loads] > $max_loads} {
+      lappend slow [list [$net getName] $worst $loads]
+    }
+  }
+  set count 0
+  foreach entry [lsort -index 0 $slow] {
+    lassign $entry net_name worst loads
+    set clusters [split_clusters $loads $max_loads]
+    puts "split_slow_nets: $net_name, [llength $loads] loads at up to [format %.1f $worst] ps,\
+      [llength $clusters] buffers"
+    foreach cluster $clusters {
+      set x 0.0
+      set y 0.0
+      foreach pin $cluster {
+        set x [expr {$x + [lindex $pin 1] / [llength $cluster]}]
+        set y [expr {$y + [lindex $pin 2] / [llength $cluster]}]
+      }
+      incr count
+      # Pins are found one by one: a list of escaped names would be quoted again.
+      set load_pins {}
+      foreach pin $cluster {
+        lappend load_pins [get_pins [lindex $pin 0]]
+      }
+      insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins \
+        -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    }
+  }
+  return $count
+}
+
 # ECO_REPAIR=0 passes the routed database through unchanged
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)} {
@@ -82,6 +163,11 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
     repair_design -slew_margin 25 -cap_margin 25
+    # Nets that the repair left within a tenth of the cells' limit of 320 ps with their routed
+    # wires. The tenth covers the reroute of their neighbours; the loads of a split net end on
+    # short nets of at most 12 pins, far under the limit.
+    set split_buffers [split_slow_nets 288 12 12 BUFx4f_ASAP7_75t_R eco_split]
+    puts "eco $mode: $split_buffers buffers split the loads of slow nets"
     set_case_analysis 0 $test_pins
   }
 
