@@ -68,12 +68,11 @@ proc split_clusters {pins max_loads} {
     [split_clusters [lrange $sorted $half end] $max_loads]]
 }
 
-# Nets whose loads the extracted wires still put over the slew threshold after repair_design.
-# repair_design finds such a net from the extracted slews but judges its buffering by wire
-# estimates, and on the layout of 2db7e0e it left the scan enables of 44 split clock gates on
-# one BUFx16f net, spread over 60 um: estimated within its 25% margin, routed at 323 ps against
-# the limit of 320. Every load of such a net goes to a cluster, and each cluster gets a buffer at
-# its centre, so the driver sees only the buffers.
+# Nets whose loads the extracted wires put over the threshold. repair_design finds such a net
+# from the extracted slews but judges its buffering by wire estimates. On the layout of 2db7e0e
+# it cut net15889 (50 scan enables, 322 ps) with one BUFx16f, and the 44 clock gates behind it
+# then routed at 323 ps against the limit of 320. Here every load goes to a cluster, and each
+# cluster gets a buffer at its centre, so the driver sees only the buffers.
 proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -123,8 +122,12 @@ proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
       foreach pin $cluster {
         lappend load_pins [get_pins [lindex $pin 0]]
       }
+      # The buffer goes to the cluster's centre, and is legalized with the other new cells
       insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins \
-        -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      set buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
     }
   }
   return $count
@@ -162,12 +165,11 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
   if {$slew_violations > 0 && $mode eq "func"} {
     set test_pins [get_ports {scan_en test_mode}]
     unset_case_analysis $test_pins
-    repair_design -slew_margin 25 -cap_margin 25
-    # Nets that the repair left within a tenth of the cells' limit of 320 ps with their routed
-    # wires. The tenth covers the reroute of their neighbours; the loads of a split net end on
-    # short nets of at most 12 pins, far under the limit.
+    # Nets within a tenth of the cells' limit of 320 ps are split first, while every net still
+    # has its extracted wires. A net that repair_design makes has none until it is routed.
     set split_buffers [split_slow_nets 288 12 12 BUFx4f_ASAP7_75t_R eco_split]
     puts "eco $mode: $split_buffers buffers split the loads of slow nets"
+    repair_design -slew_margin 25 -cap_margin 25
     set_case_analysis 0 $test_pins
   }
 
