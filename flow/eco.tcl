@@ -179,7 +179,9 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
   if {$setup_slack < 0 && $mode ne "capture"} {
     set eco_setup_passes 5
     set eco_setup_tns_percent 5
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
+    # The margin covers the hold buffers and the route that follow. Repaired to +0.9 ps, the
+    # worst endpoint of the func session of 9a5e280 routed at -0.5 ps.
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
   }
   # A margin of 2 ps left two scan-in paths at -1.2 ps once the shift session's 56 nets were
   # routed on the layout of 2db7e0e.
