@@ -324,3 +324,32 @@ The same session with the margin of 5 ps (f4040c5)::
 Shift hold then meets at +1.4 ps (tclk) and +6.8 ps (removal) in the flow's extracted timing.
 The database was not finished or signed off, since the session's figures come from a scratch
 copy of one ECO session on the 2db7e0e run.
+
+Slow nets split before the design repair
+----------------------------------------
+
+In the release run of 9a5e280 the scan enable of the split clock gates came out at 0.3197 ns at
+FF, against 0.32, on the same repair as in the run of 2db7e0e, where it was 0.3231 ns. The ECO
+finds that net from the extracted slews, but repair_design judges its buffering by wire
+estimates. It cut the net that feeds the gates (net15889, 50 loads at 322 ps) with one
+BUFx16f, whose output net then routed at 323 ps, as a net made in the session has no
+parasitics until it is routed.
+
+Since 6060106 the func session splits first, while every net has its extracted wires: each
+net with a load over 288 ps (the limit less a tenth) and more than 12 loads gets its loads
+split into clusters of at most 12, halved along the longer side, with a BUFx4f at each
+cluster's centre. On the routed database of the release run (scratch folder, the session's
+order of steps), with a global route after the split::
+
+    split_slow_nets: net14711, 80 loads at up to 312.0 ps, 8 buffers
+    split_slow_nets: net15889, 50 loads at up to 322.3 ps, 6 buffers
+    split_slow_nets: net5750, 51 loads at up to 300.5 ps, 7 buffers
+    grt_after net14711 loads 8 worst slew 40.0
+    grt_after eco_split_net_120787 loads 10 worst slew 92.1
+    violators grt after: 0
+
+The new nets read 30 to 92 ps at global route. The global-route estimate read 211 ps on
+net14711 where extraction read 312, so these figures are low by up to a half, which still
+leaves them far under the limit. The same commit gives the setup repair a margin of 5 ps,
+because the release run's func session repaired setup to +0.9 ps and its hold buffers and
+route then took 1.4 ps. Neither has been through a full route yet.

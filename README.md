@@ -79,15 +79,15 @@ in tests/cases (tests/README.rst).
 Open:
 - Setup at SS misses by 0.5 ps on one mclk endpoint in func and capture
   (u_tag_pipe.u_miss_track.engine_pending[0][3]_reg/D). The ECO's func session had repaired it
-  to +0.9 ps with no margin, and its hold buffers and route took 1.4 ps. A setup margin in the
-  ECO's repair is the fix, after this release.
+  to +0.9 ps with no margin, and its hold buffers and route took 1.4 ps. Since `6060106`, after
+  the release, the ECO's setup repair keeps a 5 ps margin; no layout has been built with it yet.
 - The mclk insertion at SS, 358.9 ps against 350, after five tree structures (runs/clock_tree.rst).
   The plan's clock tree budget gives the stages of the latest pin and proposes moving the mclk
   pin to the middle of the east edge, which the plan's pin placement does not allow today.
 - Slews meet, but the scan enable of the split clock gates reads 0.3197 ns at FF against 0.32,
-  as its route happened to come out. Splitting the loads of such nets before the ECO's design
-  repair is the fix, after this release (a trial at global route on this layout put every new
-  net under 93 ps).
+  as its route happened to come out. Since `6060106`, after the release, the ECO splits the
+  loads of such nets before its design repair (a trial at global route on this layout put every
+  new net under 93 ps, runs/routing.rst); no layout has been routed with it yet.
 - The ECO's detailed route stops on DRT-1231 at pins that its repair did not touch (at three
   registers in the func session, the same three in both runs), and each retry costs a partial
   route; the func session took 54 minutes.
