@@ -3,7 +3,9 @@
 // pick cycle only removes the command classes picked last and takes the oldest survivor
 // through an age matrix. Timers and entry state follow the registered DFI command, a cycle
 // behind the pick, and the eligibility holds off whatever they cannot see yet. A small
-// sequencer owns the reset precharge and refresh and holds the queue meanwhile.
+// sequencer owns the reset precharge and refresh and holds the queue meanwhile. An entry that
+// has been the oldest for WAIT_LIMIT cycles is given the pick alone, and a row is not closed
+// while a hit queued before the bank's conflict still waits for it.
 module dllc_bank_sched #(
   parameter int CMD_QUEUE_DEPTH = 32,
   parameter int PAYLOAD_W = 20
@@ -62,6 +64,9 @@ module dllc_bank_sched #(
 
   // Postponed refreshes that force a refresh even with the queue busy
   localparam int REF_URGENT = 7;
+
+  // Cycles outside refresh that the oldest entry waits before younger entries are held back
+  localparam int WAIT_LIMIT = 64;
 
   localparam logic [2:0] CMD_NOP  = 3'd0;
   localparam logic [2:0] CMD_ACT  = 3'd1;
@@ -445,6 +450,7 @@ module dllc_bank_sched #(
   logic        rd_chan;
   logic        wr_chan;
   logic        act_chan;
+  logic [15:0] pre_block;
   logic [15:0] rd_go;
   logic [15:0] wr_go;
   logic [15:0] miss_go;
@@ -457,10 +463,10 @@ module dllc_bank_sched #(
     for (int b = 0; b < 16; b++) begin
       logic bank_free;
       bank_free = !queue_hold && !((last_act || last_pre) && last_bank_dec[b]);
-      rd_go[b]  = bank_free && rcd_ready[b] && rd_chan && !hit_stop[b];
-      wr_go[b]  = bank_free && rcd_ready[b] && wr_chan && !hit_stop[b];
+      rd_go[b]  = bank_free && rcd_ready[b] && rd_chan;
+      wr_go[b]  = bank_free && rcd_ready[b] && wr_chan;
       if (bank_open[b]) begin
-        miss_go[b] = bank_free && pre_ready[b] && !col_at[b];
+        miss_go[b] = bank_free && pre_ready[b] && !col_at[b] && !pre_block[b];
       end else begin
         miss_go[b] = bank_free && act_ready[b] && act_chan;
       end
@@ -475,12 +481,19 @@ module dllc_bank_sched #(
   logic [PAYLOAD_W-1:0]   entry_payload [N];
   logic [N-1:0]           entry_open;
   logic [N-1:0]           entry_hit;
+  logic [N-1:0]           entry_late;
   logic [N-1:0]           entry_after;
   logic [N-1:0]           entry_tail;
   logic [IW-1:0]          entry_pred [N];
   logic [N-1:0]           cand_col;
   logic [N-1:0]           cand_act;
   logic [N-1:0]           cand_pre;
+  logic [N-1:0]           oldest_now;
+  logic [N-1:0]           oldest_q;
+  logic                   urgent;
+  logic [3:0]             oldest_bank;
+  logic [7:0]             wait_count;
+  logic [7:0]             wait_next;
 
   logic [N-1:0]           slot_take;
   logic [N-1:0]           bank_match;
@@ -551,7 +564,10 @@ module dllc_bank_sched #(
       end else begin
         go = rd_go[entry_bank[i]];
       end
-      go          = go && entry_valid[i] && !after_now[i];
+      if (entry_hit[i] && entry_late[i] && hit_stop[entry_bank[i]]) begin
+        go = 1'b0;
+      end
+      go          = go && entry_valid[i] && !after_now[i] && (!urgent || oldest_q[i]);
       prep_col[i] = go && entry_hit[i];
       prep_act[i] = go && !entry_open[i];
       prep_pre[i] = go && entry_open[i] && !entry_hit[i];
@@ -565,6 +581,7 @@ module dllc_bank_sched #(
   logic          new_pre_here;
   logic          new_open;
   logic          new_hit;
+  logic          new_late;
   logic          new_after;
   logic [IW-1:0] new_pred;
   logic          new_go;
@@ -602,6 +619,9 @@ module dllc_bank_sched #(
     end
   end
 
+  // A hit that arrives with a conflict queued in its bank counts against the hit limit.
+  assign new_late = new_hit && !new_act_here && conflict_seen[cq_bank];
+
   always_comb begin
     if (!new_hit) begin
       new_go = miss_go[cq_bank];
@@ -610,7 +630,7 @@ module dllc_bank_sched #(
     end else begin
       new_go = rd_go[cq_bank];
     end
-    new_go  = new_go && !new_after;
+    new_go  = new_go && !new_after && !(new_late && hit_stop[cq_bank]) && !urgent;
     new_col = new_go && new_hit;
     new_act = new_go && !new_open;
     new_pre = new_go && new_open && !new_hit;
@@ -635,6 +655,7 @@ module dllc_bank_sched #(
       entry_valid <= '0;
       entry_open  <= '0;
       entry_hit   <= '0;
+      entry_late  <= '0;
       entry_after <= '0;
       entry_tail  <= '0;
       cand_col    <= '0;
@@ -646,6 +667,7 @@ module dllc_bank_sched #(
           entry_valid[i] <= 1'b1;
           entry_open[i]  <= new_open;
           entry_hit[i]   <= new_hit;
+          entry_late[i]  <= new_late;
           entry_after[i] <= new_after;
           entry_tail[i]  <= 1'b1;
           cand_col[i]    <= new_col;
@@ -658,9 +680,11 @@ module dllc_bank_sched #(
           if (last_act && bank_match[i]) begin
             entry_open[i] <= 1'b1;
             entry_hit[i]  <= row_match[i];
+            entry_late[i] <= 1'b0;
           end else if ((last_pre && bank_match[i]) || last_prea) begin
             entry_open[i] <= 1'b0;
             entry_hit[i]  <= 1'b0;
+            entry_late[i] <= 1'b0;
           end
           entry_after[i] <= after_now[i];
           if (cq_valid && loc_match[i]) begin
@@ -691,6 +715,56 @@ module dllc_bank_sched #(
       end else if (j == i) begin : g_self
         assign older[i][j] = 1'b0;
       end
+    end
+  end
+
+  // Oldest entry and its wait. The count runs while the same entry stays the oldest, and
+  // pauses while the sequencer holds the queue.
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      oldest_now[i] = entry_valid[i] && !(|(entry_valid & older[i]));
+    end
+  end
+
+  always_comb begin
+    wait_next = wait_count;
+    if (!(|(oldest_q & oldest_now))) begin
+      wait_next = '0;
+    end else if (!queue_hold && wait_count != 8'(WAIT_LIMIT)) begin
+      wait_next = wait_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (!tx_rst_n) begin
+      oldest_q   <= '0;
+      wait_count <= '0;
+      urgent     <= 1'b0;
+    end else begin
+      oldest_q   <= oldest_now;
+      wait_count <= wait_next;
+      urgent     <= wait_next == 8'(WAIT_LIMIT);
+    end
+  end
+
+  always_comb begin
+    oldest_bank = '0;
+    for (int i = 0; i < N; i++) begin
+      oldest_bank = oldest_bank | ({4{oldest_q[i]}} & entry_bank[i]);
+    end
+  end
+
+  // Rows that an early hit still waits for. Hits queued before the bank's conflict keep the row
+  // open, except for an urgent oldest entry, which no queued hit can be older than.
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic early_hit;
+      early_hit = 1'b0;
+      for (int i = 0; i < N; i++) begin
+        early_hit = early_hit || (entry_valid[i] && entry_hit[i] && !entry_late[i] && entry_bank[i] == 4'(b));
+      end
+      pre_block[b] = early_hit && !(urgent && oldest_bank == 4'(b));
     end
   end
 
