@@ -542,6 +542,21 @@ module dllc_tag_pipe #(
   assign rrip_wdata = sweeping ? '1 : {4{p4_rrpv}};
   assign rrip_wmask = 64'hFFFF << (16 * rrip_field);
 
+  // A read at the edge of a P4 write to the same set returns the old field, so the last write is
+  // kept a cycle and compared in P1, away from the arbitration. The sweep ends before P0 takes
+  // its first lookup and needs no such copy.
+  logic        rrip_last_valid;
+  logic [8:0]  rrip_last_set;
+  logic [15:0] rrip_last_rrpv;
+
+  always_ff @(posedge mclk) begin
+    rrip_last_valid <= p4_rrip;
+    if (p4_rrip) begin
+      rrip_last_set  <= p4_set;
+      rrip_last_rrpv <= p4_rrpv;
+    end
+  end
+
   // P1 read
 
   always_ff @(posedge mclk) begin
@@ -565,14 +580,28 @@ module dllc_tag_pipe #(
   // macro data registered next to each macro
   logic              p1_upper;
   logic [1:0]        p1_field;
+  logic [8:0]        p1_set;
+  logic [15:0]       rrpv1;
 
   assign p1_upper = p1.line[17];
   assign p1_field = p1.line[10:9];
+  assign p1_set   = p1.line[17:9];
+
+  // newest RRIP field: the P4 write now, then the write at the read edge, then the file
+  always_comb begin
+    if (p4_rrip && p4_set == p1_set) begin
+      rrpv1 = p4_rrpv;
+    end else if (rrip_last_valid && rrip_last_set == p1_set) begin
+      rrpv1 = rrip_last_rrpv;
+    end else begin
+      rrpv1 = rrip_rdata[16*p1_field +: 16];
+    end
+  end
 
   always_ff @(posedge mclk) begin
     if (p1_valid && !p1.fill) begin
       p2_tag_raw <= p1_upper ? {tag_rdata[3], tag_rdata[2]} : {tag_rdata[1], tag_rdata[0]};
-      p2_rrpv    <= rrip_rdata[16*p1_field +: 16];
+      p2_rrpv    <= rrpv1;
     end
     if (p1_valid) begin
       for (int k = 0; k < 4; k++) begin
@@ -614,6 +643,11 @@ module dllc_tag_pipe #(
 
   assign probe_set = p2_set;
 
+  // RRIP field with the P4 write to the same set merged
+  logic [15:0] rrpv2;
+
+  assign rrpv2 = (p4_rrip && p4_set == p2_set) ? p4_rrpv : p2_rrpv;
+
   // P3 inputs
   logic [255:0]      p3_tag_row;
   logic [3:0][127:0] p3_state_row;
@@ -635,7 +669,7 @@ module dllc_tag_pipe #(
       p3_match      <= match2;
       p3_line_valid <= line_valid2;
       p3_dirty_any  <= dirty_any2;
-      p3_rrpv       <= p2_rrpv;
+      p3_rrpv       <= rrpv2;
       p3_new_entry  <= new_entry2;
       p3_miss_ways  <= miss_ways;
     end
@@ -644,14 +678,17 @@ module dllc_tag_pipe #(
   // P3 decide
 
   // The pass in P4 posted its rows at the end of the last cycle, after this pass left P2. Its
-  // state row replaces ours here. A tag row it posted for our set sends a lookup round again,
-  // which is rare and keeps the compare out of this stage.
+  // state row replaces ours here, as does the RRIP field it writes at the end of this cycle. A
+  // tag row it posted for our set sends a lookup round again, which is rare and keeps the compare
+  // out of this stage. The RRIP select is registered with the outcome of that pass to keep the
+  // victim search behind a single 2:1 mux.
   logic [127:0] last_state_row;
   logic [1:0]   last_dirty_any;
   logic         same_set_ahead;
   logic         ahead_tag;
   logic         ahead_state;
   logic [7:0]   ahead_way;
+  logic         rrip_ahead;
 
   always_ff @(posedge mclk) begin
     same_set_ahead <= p3_valid && p3_set == p2_set;
@@ -751,7 +788,7 @@ module dllc_tag_pipe #(
   always_comb begin
     eligible   = way_mask & ~p3_miss_ways & ~probe_ways & ~ahead_way;
     empty_ways = eligible & ~tag_valid;
-    rrpv       = p3_rrpv;
+    rrpv       = rrip_ahead ? p4_rrpv : p3_rrpv;
     for (int v = 0; v < 4; v++) begin
       for (int w = 0; w < 8; w++) begin
         level_ways[v][w] = eligible[w] && rrpv[w] == 2'(v);
@@ -1054,6 +1091,7 @@ module dllc_tag_pipe #(
       p4_ack        <= 1'b0;
       p4_mrq        <= 1'b0;
       p4_rrip       <= 1'b0;
+      rrip_ahead    <= 1'b0;
     end else begin
       p4_post_tag   <= |post_tag;
       p4_post_state <= post_state;
@@ -1061,6 +1099,7 @@ module dllc_tag_pipe #(
       p4_ack        <= go && (hit_write || alloc_write);
       p4_mrq        <= miss_start;
       p4_rrip       <= go && lookup_go;
+      rrip_ahead    <= go && lookup_go && p3_set == p2_set;
     end
   end
 
