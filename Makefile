@@ -276,9 +276,10 @@ signoff-function:
 signoff-early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
 
-# Continuous integration: the bench and mutants, the flow through global placement with its
-# own checks, and the early sign-off of the constraints and taps on the placed database.
-ci: signoff-function ci-flow signoff-early
+# Continuous integration: the bench and mutants, the reset structure of the RTL, the flow
+# through global placement with its own checks, and the early sign-off of the constraints and
+# taps on the placed database.
+ci: signoff-function check-resets check-resets-selftest ci-flow signoff-early
 
 # Sign-off scripts, simulations and hand-off views
 include $(sort $(wildcard make/*.mk))
@@ -286,7 +287,7 @@ include $(sort $(wildcard make/*.mk))
 # Full sign-off from a clean checkout: the layout to GDS, the views, the sign-off command and
 # the project's own checks. Every part runs, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run's figures.
-OWN_CHECKS := check-final check-clock-tree check-latch sim-scan sim-reset sim-occ
+OWN_CHECKS := check-resets check-final check-clock-tree check-latch sim-scan sim-reset sim-occ
 
 signoff: finish
 	@mkdir -p $(SIGNOFF_OUT)

@@ -1,4 +1,6 @@
-// Reset synchronizer: asserts at once, releases after two clock edges.
+// Reset synchronizer: clears its two-flop chain at once and releases it after two clock edges.
+// The output comes from one more flop without an asynchronous clear, so every flop of the
+// domain takes the assertion at the same clock edge instead of through its own data path.
 // In test mode the pin drives the domain directly, so scan controls every reset.
 module dllc_reset_sync (
   input  logic clk,
@@ -9,6 +11,7 @@ module dllc_reset_sync (
 
   logic meta;
   logic held;
+  logic edge_rst_n;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -20,6 +23,10 @@ module dllc_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : held;
+  always_ff @(posedge clk) begin
+    edge_rst_n <= held;
+  end
+
+  assign rst_n_out = test_mode ? rst_n_in : edge_rst_n;
 
 endmodule

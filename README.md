@@ -143,6 +143,7 @@ the project's sign-off. Only its verdict SIGNOFF PASS counts as signed off.
 | `make check-final`, `check-clock-tree`, `sim-scan`, `sim-reset`, `sim-occ` | our own checks of the final layout and netlist |
 | `make check-latch` | the enable latch margins of both controllers in capture, at SS, TT and FF on the final database |
 | `make check-floorplan`, `make check-flow` | our own checks of the placed design and settings |
+| `make check-resets` | the reset structure of the RTL: no reset reaches synchronous logic except through a registered synchronizer output, and the synchronizer's output changes only at clock edges (also in `make ci`) |
 | `make spare-find KIND=NAND2 NEAR=instance` (or `AT=x,y` in um) | the free spare cells of a kind nearest an instance or a point of the final layout, with their distances |
 | `make *-selftest` | shows each own check failing on a damaged input |
 
