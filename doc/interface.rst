@@ -553,7 +553,7 @@ another message on the same channel, but may have idle cycles between them.
      - memory read
      - 0
      - 1
-     - line address as received on ``mesh_req``, miss id, data zero, ``last`` = 1
+     - line address as received on ``mesh_req``, miss id, data zero, poison 0, ``last`` = 1
    * - mrq
      - write-back
      - 1
@@ -703,8 +703,8 @@ the channel, and keeps its DRAM state across the slice's resets.
      - ``t_rfc``
    * - REF rate
      - channel
-     - one every ``t_refi`` on average, at most eight postponed, counted from the PREA after
-       each transaction reset
+     - one every ``t_refi`` on average, at most eight postponed, counted from ``t_rp`` - 1
+       cycles after the PREA that follows each transaction reset
    * - PREA
      - channel
      - counts as a PRE of every bank for the rules above
@@ -1005,7 +1005,8 @@ last error location and the new ``STATUS`` events, to hclk continuously. The hcl
 increment into its count registers, saturating at 0xFFFF, so ``mclk_rst_n`` alone leaves the
 counts and ``ERR_SET`` as they were, and ``hclk_rst_n`` returns them to 0 for good. ``STATUS``,
 the counters and ``ERR_SET`` show an event at most 64 ns after the mesh message of the request
-that met it has left the slice. A write to a count register sets it to the events captured in
+that met it has left the slice. An event that has not reached hclk when ``mclk_rst_n`` is
+asserted may be lost. A write to a count register sets it to the events captured in
 that same cycle, and later events add on, so a clear never loses an event.
 
 Counting rules:
@@ -1159,8 +1160,10 @@ Every one of these holds for any number of requests in flight, within the credit
 Resets at the ports
 ===================
 
-The reset pins may be asserted and released on any phase of any clock. The minimum low times are
-derived in the Doradito slice specification (Resets, Minimum lengths): 16 ns for ``mclk_rst_n``
+The reset pins may be asserted and released on any phase of any clock. Below, the first rising
+edge of a clock after an assertion is the first that comes more than a flop's setup time after
+it, and an assertion that falls within that window counts from the next edge. The minimum low
+times are derived in the Doradito slice specification (Resets, Minimum lengths): 16 ns for ``mclk_rst_n``
 and ``hclk_rst_n``, and the longest memory read (assumed 2 us, a chip parameter) for
 ``uclk_rst_n``. The slice is ready at least 512 mclk cycles after the transaction reset is
 released, and ``STATUS.ready`` shows it.
@@ -1169,7 +1172,8 @@ A request is taken into the slice when its beat 0 leaves the input FIFO, which i
 which its credit pulse rises. A request taken before the transaction reset is asserted is lost
 with no response, unless its response had already started on the mesh. With ``mclk_rst_n``
 alone, a beat that the slice had already decided to send when the reset reached uclk still
-leaves, up to two uclk cycles into the reset. A request still in the input FIFO is kept and
+leaves. The last such beat is launched at the second rising uclk edge after the assertion, so
+the mesh stop can sample it up to the third. A request still in the input FIFO is kept and
 served after the slice is ready.
 
 .. list-table::
@@ -1195,8 +1199,8 @@ served after the slice is ready.
    * - ``mesh_rsp``
      - a started read-data message is finished with beat 1 poisoned and zero, then no valid until
        ready, queued responses and acks are lost
-     - valid, ``opcode`` and ``last`` low while the pin is low, a started message is forgotten by
-       both ends, the counter restarts at four
+     - valid, ``opcode`` and ``last`` low from the second rising uclk edge after the assertion
+       until release, a started message is forgotten by both ends, the counter restarts at four
      - unaffected
    * - ``mesh_mrq``
      - a started write-back is finished with beat 1 poisoned and zero, then no valid until ready,
@@ -1208,16 +1212,17 @@ served after the slice is ready.
      - both ends restart at four per channel, and no credit pulse is sent for the initial four
      - unaffected
    * - PHY
-     - NOP and data enables low from the first mclk edge of the reset, returned read beats
-       ignored, then the start sequence
+     - NOP and data enables low from the second rising mclk edge after the assertion, returned
+       read beats ignored, then the start sequence
      - as for ``mclk_rst_n``
      - unaffected
    * - AHB and ``err_irq``
      - unaffected, ``STATUS.ready`` reads 0 until ready, the mclk configuration copy returns to
        its defaults until the copy after release arrives
      - unaffected, ``STATUS.ready`` reads 0 until ready
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` 0, ``ahb_hrdata`` 0, ``err_irq`` low, registers to
-       defaults, a transfer in progress is lost, error events meanwhile are lost
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` 0, ``ahb_hrdata`` 0 and ``err_irq`` low from the
+       second rising hclk edge after the assertion, registers to defaults, a transfer in progress
+       is lost, error events meanwhile are lost
    * - Data in the cache
      - every sector invalid after the sweep, dirty lines lost
      - as for ``mclk_rst_n``
@@ -1248,8 +1253,8 @@ Throughput
 The workload run measures the DRAM side and prints ``FIGURE dram_lines_per_kcycle N``. N is the
 number of lines moved on the DFI data bus per 1,000 mclk cycles, counted as the cycles with
 ``dfi_wrdata_en`` or ``dfi_rddata_en`` high divided by two, scaled to 1,000 cycles and rounded
-down. It is measured for two streams, each over a steady window of at least 2,048 cycles with
-no REF inside:
+down. It is measured for two streams, and N holds in every window of 2,048 cycles with no REF
+inside, once the stream is under way:
 
 * read hits across all 16 banks;
 * sequential full-line writes into present sectors.

@@ -287,9 +287,13 @@ the same set squashes the lookup, which replays at once. The second case is rare
 it this way keeps a tag compare out of P3. The way that the pass in P4 queued a command or a
 memory read for is also taken out of the victim choice.
 
-RRIP updates do not go through the table. A lookup can miss an RRIP write of the last three
-cycles and then picks its victim from slightly older replacement state. This is harmless,
-because the rules that make a way eligible as a victim do not depend on RRIP.
+RRIP updates do not go through the table. Each pass writes back the whole RRIP field of its set,
+so it must start from the newest one, or it would undo the updates of the passes ahead of it in
+the same set. The register file returns the old field when a read meets a write to it at the
+same edge, so the last P4 write is kept for a cycle and replaces the field read in P1. A P4
+write to the same set replaces the field again while the pass is in P1 or P2, and the write of
+the pass directly ahead is taken at the start of P3 through a select registered in P2. That
+covers the four passes that can be ahead of a lookup.
 
 Replay
 ------
@@ -320,7 +324,8 @@ the pass in P4 has not queued a command or memory read to it. The probe is drive
 in P2, counts the entry being inserted in that cycle, and answers in P3. Among eligible ways
 the lowest-numbered invalid way is taken. Otherwise the RRIP choice is the lowest-numbered
 eligible way with the largest RRPV, and the RRPV of every way in the set is raised by 3 minus
-that value. A hit sets the way's RRPV to 0, a new sector gets 2, and the sweep writes 3. If no
+that value, saturating at 3. A lookup that finds its sector present, read or write, sets the
+way's RRPV to 0, a new sector gets 2, and the sweep writes 3. If no
 way is eligible, the request replays. ``WAY_MASK`` limits allocation only, so lines in other
 ways still hit.
 
@@ -350,10 +355,23 @@ write-to-read turnaround). The command picked two cycles back is not yet in the 
 bank and the commands it times are held off in that step. In the pick cycle, a column command or
 single-bank precharge picked in the last cycle blocks every column command and precharge, and an
 activate blocks every activate. The oldest eligible command goes first, with no priority for row
-hits. A bank with a row conflict queued serves at most 8 more row hits and then precharges.
-Commands to one DRAM location (bank, row and column) keep their queue order, because each entry
-points at the previous entry for its location and is not eligible until that one has issued.
-``t_wl`` below 2 is treated as 2.
+hits. A row conflict counts as queued from the insertion of the conflicting command, or from the
+ACT that leaves a queued command in conflict. Row hits queued before that keep the row open
+until they have issued, so no row is closed for a younger command while an older one waits for
+it. Later row hits are served only while fewer than 8 column commands have gone to the bank
+since the conflict was queued, and the bank then precharges. Commands to one DRAM location (bank,
+row and column) keep their queue order, because each entry points at the previous entry for its
+location and is not eligible until that one has issued. ``t_wl`` below 2 is treated as 2.
+
+Nothing else stops younger commands from reloading the turnaround timers and the precharge
+timer that the oldest command waits on. So an entry that has been the oldest in the queue for 64
+cycles outside refresh gets the pick alone, and younger commands are held back until its column
+command issues. It may then still need a precharge, an activate and the column command, so it
+issues within B = 80 + max(``t_ras``, ``t_wl`` + 2 + ``t_wr``, ``t_rtp``) + max(``t_rp``,
+``t_faw``) + ``t_rcd`` cycles of becoming the oldest, not counting refresh. A queued command has
+at most 31 older entries, so it issues within 32 x B cycles plus the refreshes in that time:
+4,448 cycles (4.9 us) with the default timing. The limit of 64 is above the wait that bank
+timing alone causes with the default timing, so streams keep their full rate.
 
 ``cq_free`` counts an entry free one cycle after its column command is picked, so it can be
 one low but never above the true count. A new entry's slot is chosen a cycle ahead among the
@@ -768,7 +786,9 @@ Clocks and modes
      - every flop in shift, hclk flops in capture
 
 Every clock is created on its own port and propagates through the controllers and muxes. We use
-no generated clocks. The three functional clocks are asynchronous to each other.
+no generated clocks. The three functional clocks are asynchronous to each other. Each functional
+clock may run at any frequency up to its rated one, in any ratio, and the figures given in ns
+assume the rated frequencies.
 
 .. list-table::
    :header-rows: 1
@@ -951,11 +971,16 @@ Resets
 Synchronizers
 -------------
 
-Each reset pin is asserted asynchronously and released through a two-flop reset synchronizer.
+Each reset pin clears a two-flop reset synchronizer asynchronously and is released through it.
 Flops use synchronous reset from a synchronizer output, because no ASAP7 scan flop has an
-asynchronous reset. Only the synchronizers, the two-flop data synchronizers and the clock
-controllers use asynchronous flops, and these stay out of the scan chains. In test mode each
-reset synchronizer is bypassed, so the pin drives its domain directly.
+asynchronous reset. That output comes from a third flop with no asynchronous clear, so it falls
+at the first rising edge after the assertion and every synchronous flop of the domain takes the
+reset at the same edge, the second. A reset that reached the logic between edges would reach
+each flop through its own path, and at one edge some flops would take it while others did not.
+Only the synchronizers' first two flops, the two-flop data synchronizers and the clock
+controllers use asynchronous flops, and these stay out of the scan chains. The output stage is
+an ordinary scan flop. In test mode each reset synchronizer is bypassed, so the pin drives its
+domain directly.
 
 .. list-table::
    :header-rows: 1
@@ -983,8 +1008,10 @@ reset synchronizer is bypassed, so the pin drives its domain directly.
 
 The mclk and uclk domains share transaction state (slots, miss ids, queues), so either pin
 resets that state in both domains, and it leaves reset only when both pins are released. An
-asynchronous assertion reaches both transaction synchronizers at once, so neither side can act
-on half-reset state. On release the two sides leave reset a few cycles apart, which is harmless
+assertion reaches both transaction synchronizers at once, and each side takes it at the second
+rising edge of its own clock. Whatever the other side changes from then on passes two
+synchronizer flops and can be acted on at the third edge at the earliest, so neither side can
+act on half-reset state, whatever the ratio of the clocks. On release the two sides leave reset a few cycles apart, which is harmless
 because nothing crosses until the slice is ready.
 
 After the transaction reset is released, the tag pipeline sweeps all 512 sets, one per cycle,
@@ -1048,7 +1075,10 @@ A reset pin must be low long enough that every synchronizer it reaches has seen 
 rising edges of its clock while the pin is low, that every flop with synchronous reset has taken
 the reset on one of them, and that every handshake the reset cuts has returned to idle on the
 other side. A low pulse of length L contains at least floor(L / T) rising edges of a clock of
-period T whatever its phase, so three edges need L > 3T. We then round up.
+period T whatever its phase, so three edges need L > 3T. We then round up. The registered
+output stage of each synchronizer delays both the assertion and the release by one edge, so each
+domain stays in reset as long as it would without it, one cycle later, and the lengths below
+still hold. A 16 ns pulse spans at least 17 uclk edges and 14 mclk edges.
 
 ``mclk_rst_n`` reaches the mclk synchronizers (three edges need 3.3 ns), the uclk transaction
 synchronizer (2.7 ns) and the mclk ends of the two toggle handshakes with hclk, which it forces
