@@ -110,7 +110,9 @@ route: cts
 eco: route
 	@$(STAGE) 6_1_eco_func $(BUILD_DIR)/6_1_eco_func.odb $(BUILD_DIR)/stamps/5_route $(BACKEND) flow/eco.tcl flow/extract_spef.tcl \
 	  $(SDC_FILES) -- env ECO_MODE=func $(BACKEND_RUN) flow/eco.tcl
-	@$(STAGE) 6_2_eco_capture $(BUILD_DIR)/6_2_eco_capture.odb $(BUILD_DIR)/stamps/6_1_eco_func $(BACKEND) \
+	@$(STAGE) 6_1_eco_func_2 $(BUILD_DIR)/6_1_eco_func_2.odb $(BUILD_DIR)/stamps/6_1_eco_func $(BACKEND) flow/eco.tcl flow/extract_spef.tcl \
+	  $(SDC_FILES) -- env ECO_MODE=func ECO_ROUND=2 $(BACKEND_RUN) flow/eco.tcl
+	@$(STAGE) 6_2_eco_capture $(BUILD_DIR)/6_2_eco_capture.odb $(BUILD_DIR)/stamps/6_1_eco_func_2 $(BACKEND) \
 	  flow/eco.tcl flow/extract_spef.tcl $(SDC_FILES) -- env ECO_MODE=capture $(BACKEND_RUN) flow/eco.tcl
 	@$(STAGE) 6_eco $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/stamps/6_2_eco_capture $(BACKEND) flow/eco.tcl flow/extract_spef.tcl \
 	  $(SDC_FILES) -- env ECO_MODE=shift $(BACKEND_RUN) flow/eco.tcl

@@ -16,15 +16,20 @@ if {[info exists ::env(ECO_ROUTE_DB)]} {
   exit
 }
 
+# func runs twice. The second round repairs from the parasitics of the first round's own route:
+# on the first placement with spares the first round's estimate said +4.6 ps and its route
+# ended at -13.6 ps, because a net that it routes again in full (a 40-load net of which one load
+# was resized) came out longer than its global route.
 set mode $::env(ECO_MODE)
-set inputs {func 5_route capture 6_1_eco_func shift 6_2_eco_capture}
-set outputs {func 6_1_eco_func capture 6_2_eco_capture shift 6_eco}
-set stage [dict get $outputs $mode]
-load_backend_stage $build/[dict get $inputs $mode].odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set inputs {func,1 5_route func,2 6_1_eco_func capture,1 6_1_eco_func_2 shift,1 6_2_eco_capture}
+set outputs {func,1 6_1_eco_func func,2 6_1_eco_func_2 capture,1 6_2_eco_capture shift,1 6_eco}
+set stage [dict get $outputs $mode,$round]
+load_backend_stage $build/[dict get $inputs $mode,$round].odb
 set block [ord::get_db_block]
 set_layers
 set_wire_parasitics
-set input_db $build/[dict get $inputs $mode].odb
+set input_db $build/[dict get $inputs $mode,$round].odb
 read_routed_parasitics $input_db $build/${stage}_before.spef
 
 # The constraints come after the extracted parasitics, because the port budgets take their
