@@ -7,12 +7,13 @@
 # all of them. A fault is caught when its run ends in BENCH FAIL with the expected message.
 import os, re, shutil, subprocess, sys
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-work = os.path.join(root, "build/tb/faults")
+work = os.path.join(root, os.environ.get("TB_OUT", "build/tb"), "faults")
 src = os.path.join(work, "src")
 shutil.rmtree(src, ignore_errors=True)
 os.makedirs(src)
-for f in ["tb/doradito_tb.sv", "tb/doradito_tb_tests.svh", "tb/doradito_tb_pkg.sv", "tb/doradito_mesh.sv",
-          "tb/doradito_dram.sv", "tb/doradito_ahb.sv", "model/ref/doradito_ref_pkg.sv"]:
+includes = sorted("tb/" + f for f in os.listdir(os.path.join(root, "tb")) if f.endswith(".svh"))
+for f in ["tb/doradito_tb.sv", "tb/doradito_tb_pkg.sv", "tb/doradito_mesh.sv", "tb/doradito_dram.sv",
+          "tb/doradito_ahb.sv", "model/ref/doradito_ref_pkg.sv"] + includes:
     shutil.copy(os.path.join(root, f), src)
 
 # faults in the models: name, file, anchor (found once), text put before it, run, expected message
@@ -96,11 +97,11 @@ fault("need_prea", "doradito_dram.sv", "      if (cmd != CMD_PREA && need_prea) 
       "      if (%s) need_prea = 1'b1;\n" % (P % "need_prea"), "basic", "before PREA")
 fault("sweep_window", "doradito_dram.sv", "      if (cmd inside {CMD_ACT, CMD_RD, CMD_WR} && reset_release_cycle != NEVER",
       "      if (%s) sweep_minimum = 100000;\n" % (P % "sweep_window"), "reset_min", "during the sweep")
-fault("cmd_in_reset", "doradito_dram.sv", "      if (reset_low_cycles >= 2) fail(",
-      "      if (%s && reset_low_cycles > 0) reset_low_cycles = 2;\n" % (P % "cmd_in_reset"), "reset_min", "while the slice is in reset")
+fault("cmd_in_reset", "doradito_dram.sv", "      if (launched_low >= 2) fail(",
+      "      if (%s && reset_low_cycles > 0) launched_low = 2;\n" % (P % "cmd_in_reset"), "reset_min", "while the slice is in reset")
 fault("ref_open", "doradito_dram.sv", "          if (bank_open[k]) fail($sformatf(\"REF with",
       "          if (%s) bank_open[k] = 1'b1;\n" % (P % "ref_open"), "dram_timing", "REF with")
-fault("en_low", "doradito_dram.sv", "        end else if (last_reset_cycle < slot.issued) begin\n          fail($sformatf(\"dfi_wrdata_en low",
+fault("en_low", "doradito_dram.sv", "        end else if (last_quiet_cycle < slot.issued) begin\n          fail($sformatf(\"dfi_wrdata_en low",
       "", "basic", "dfi_wrdata_en low")
 # ahb and tests
 fault("reg_value", "doradito_tb.sv", "    if ((value & mask) != (expected & mask)) begin",
@@ -153,6 +154,7 @@ fault("watchdog", "doradito_tb.sv", "        #(watchdog_ns);",
 
 
 # faults at the ports: the model sees a design output altered at its Nth qualifying cycle
+# A fault name must not begin with another's, because $test$plusargs matches a prefix.
 PORT = []
 def port(name, signal, width, clock, when, nth, change, test, expect):
     PORT.append((name, signal, width, clock, when, nth, change, test, expect))
@@ -167,21 +169,23 @@ port("wb_last0", "mesh_mrq_last", 1, "uclk", "mesh_mrq_valid && mesh_mrq_opcode 
 port("wb_id", "mesh_mrq_id", 4, "uclk", "mesh_mrq_valid && mesh_mrq_opcode && !mesh_mrq_last_raw", 2, "4'h3", "evict", "with id")
 port("wb_header", "mesh_mrq_addr", 42, "uclk", "mesh_mrq_valid && mesh_mrq_opcode && mesh_mrq_last_raw", 2, "42'h1", "evict", "differs from beat 0")
 port("wb_poison_beats", "mesh_mrq_poison", 1, "uclk", "mesh_mrq_valid && mesh_mrq_opcode && mesh_mrq_last_raw", 2, "1'b1", "evict", "poison differs between beats")
-port("rsp_in_uclk_reset", "mesh_rsp_valid", 1, "uclk", "!uclk_rst_n", 20, "1'b1", "reset_min", "outbound valid while uclk_rst_n is low")
-port("credit_in_uclk_reset", "mesh_req_credit", 1, "uclk", "!uclk_rst_n", 20, "1'b1", "reset_min", "inbound credit while uclk_rst_n is low")
+port("rsp_in_uclk_reset", "mesh_rsp_valid", 1, "uclk", "models_on && !uclk_rst_n", 20, "1'b1", "reset_min", "of uclk_rst_n")
+port("wb_last_in_uclk_reset", "mesh_mrq_last", 1, "uclk", "models_on && !uclk_rst_n", 20, "1'b1", "reset_min", "of uclk_rst_n")
+port("credit_in_uclk_reset", "mesh_req_credit", 1, "uclk", "models_on && !uclk_rst_n", 20, "1'b1", "reset_min", "inbound credit")
+port("second_edge_fill_credit", "mesh_fill_credit", 1, "uclk", "models_on && u_mesh.link_low_edges == 2", -1, "1'b1", "reset_min", "launched at edge 2 of uclk_rst_n")
 port("extra_fill_credit", "mesh_fill_credit", 1, "uclk", "!mesh_fill_credit_raw", 3000, "1'b1", "basic", "fill credit returned for a beat never sent")
 port("dfi_reserved", "dfi_cmd", 3, "mclk", "dfi_cmd_raw == 3'd2", 20, "3'd5", "basic", "reserved command")
 port("dfi_column_bits", "dfi_address", 8, "mclk", "dfi_cmd_raw == 3'd2", 20, "8'h20", "basic", "upper bits set")
 port("rddata_en_low", "dfi_rddata_en", 1, "mclk", "dfi_rddata_en_raw", 20, "1'b1", "basic", "dfi_rddata_en low")
 port("rddata_en_extra", "dfi_rddata_en", 1, "mclk", "!dfi_rddata_en_raw", 3000, "1'b1", "basic", "dfi_rddata_en with no RD due")
 port("wrdata_en_extra", "dfi_wrdata_en", 1, "mclk", "!dfi_wrdata_en_raw", 3000, "1'b1", "basic", "dfi_wrdata_en with no WR due")
-port("enable_in_reset", "dfi_wrdata_en", 1, "mclk", "!(mclk_rst_n && uclk_rst_n)", 5, "1'b1", "reset_min", "data enable high while the slice is in reset")
+port("enable_in_reset", "dfi_wrdata_en", 1, "mclk", "models_on && !(mclk_rst_n && uclk_rst_n)", 5, "1'b1", "reset_min", "data enable high while the slice is in reset")
 port("ahb_error_data", "ahb_hrdata", 32, "hclk", "ahb_hresp_raw && ahb_hreadyout_raw", 2, "32'h1", "ahb", "with hrdata")
 port("ahb_wait", "ahb_hreadyout", 1, "hclk", "u_ahb.in_data >= 0 && !ahb_hresp_raw", 40, "1'b1", "ahb", "wait state on transfer")
 port("ahb_long_error", "ahb_hreadyout", 1, "hclk", "ahb_hresp_raw && ahb_hreadyout_raw", 2, "1'b1", "ahb", "longer than two cycles")
 port("ack_data", "mesh_rsp_data", 256, "uclk", "mesh_rsp_valid && mesh_rsp_opcode", 3, "256'h4", "basic", "nonzero data")
 port("cut_tail", "mesh_rsp_poison", 1, "uclk", "mesh_rsp_valid && u_mesh.rsp_cut && u_mesh.rsp_open", 0, "1'b1", "resets", "must be poisoned and zero")
-port("ahb_in_reset", "ahb_hreadyout", 1, "hclk", "!hclk_rst_n && u_ahb.reset_edges >= 2", -1, "1'b1", "ahb", "while hclk_rst_n is low")
+port("ahb_in_reset", "ahb_hreadyout", 1, "hclk", "!hclk_rst_n && u_ahb.reset_edges >= 2", -1, "1'b1", "ahb", "of hclk_rst_n")
 port("irq_high", "err_irq", 1, "hclk", "hclk_rst_n", -1, "1'b1", "errors", "err_irq high for a corrected tag error")
 port("early_command", "dfi_cmd", 3, "mclk", "!dfi_init_complete && mclk_rst_n && uclk_rst_n", 20, "3'd5", "basic", "before dfi_init_complete")
 port("ecc_bits", "dfi_wrdata_ecc", 32, "mclk", "dfi_wrdata_en_raw", 30, "32'h100", "basic", "has check bits")

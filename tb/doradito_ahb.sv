@@ -42,21 +42,21 @@ module doradito_ahb (
     bench_error("ahb", message);
   endfunction
 
-  // port state while the register port is in reset
+  // Port state while the register port is in reset, from its second edge on. What is sampled
+  // here was launched at the edge before, which may be the last one before the release.
   always @(posedge hclk) begin
+    int launched;
     if (enable) begin
-      if (!hclk_rst_n) begin
-        reset_edges++;
-        if (reset_edges >= 2) begin
-          if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != '0) begin
-            fail($sformatf("hreadyout %0d hresp %0d hrdata %h while hclk_rst_n is low", ahb_hreadyout,
-                           ahb_hresp, ahb_hrdata));
-          end
-          if (err_irq) fail("err_irq high while hclk_rst_n is low");
+      launched = reset_edges;
+      if (launched >= 2) begin
+        if (!ahb_hreadyout || ahb_hresp || ahb_hrdata != '0) begin
+          fail($sformatf("hreadyout %0d hresp %0d hrdata %h, launched at edge %0d of hclk_rst_n",
+                         ahb_hreadyout, ahb_hresp, ahb_hrdata, launched));
         end
-      end else begin
-        reset_edges = 0;
+        if (err_irq) fail($sformatf("err_irq high, launched at edge %0d of hclk_rst_n", launched));
       end
+      if (!hclk_rst_n) reset_edges++;
+      else reset_edges = 0;
     end
   end
 

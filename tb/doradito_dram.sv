@@ -78,8 +78,11 @@ module doradito_dram (
 
   // reset bookkeeping
   longint      reset_low_cycles;
-  longint      last_reset_cycle;
+  longint      launched_low;
+  bit          reset_in_window;
+  longint      last_quiet_cycle;
   longint      reset_release_cycle;
+  realtime     last_edge_time;
   bit          need_prea;
   longint      refresh_epoch;
   longint      refresh_count;
@@ -121,8 +124,11 @@ module doradito_dram (
     last_ref = NEVER;
     cycle = 0;
     reset_low_cycles = 0;
-    last_reset_cycle = NEVER;
+    launched_low = 0;
+    reset_in_window = 1'b0;
+    last_quiet_cycle = NEVER;
     reset_release_cycle = NEVER;
+    last_edge_time = -1.0;
     need_prea = 1'b1;
     refresh_epoch = 0;
     refresh_count = 0;
@@ -260,7 +266,7 @@ module doradito_dram (
     if (cmd != CMD_NOP) begin
       if (trace) $display("[%0t] dfi cycle %0d cmd %0d bank %0d address %0d", $realtime, cycle, cmd, b, address);
       if (!dfi_init_complete) fail($sformatf("command %0d before dfi_init_complete", cmd));
-      if (reset_low_cycles >= 2) fail($sformatf("command %0d while the slice is in reset", cmd));
+      if (launched_low >= 2) fail($sformatf("command %0d while the slice is in reset, launched at edge %0d", cmd, launched_low));
       if (cmd != CMD_PREA && need_prea) fail($sformatf("command %0d after a reset before PREA", cmd));
       if (cmd inside {CMD_ACT, CMD_RD, CMD_WR} && reset_release_cycle != NEVER
           && cycle - reset_release_cycle < sweep_minimum) begin
@@ -328,9 +334,11 @@ module doradito_dram (
       CMD_PREA: begin
         count_prea++;
         for (int k = 0; k < 16; k++) precharge(k, t, "PREA");
+        // Refreshes are counted from t_rp - 1 cycles after the PREA that follows a reset, with the
+        // longer t_rp while either setting may be in use.
         if (need_prea) begin
           need_prea = 1'b0;
-          refresh_epoch = cycle;
+          refresh_epoch = cycle + ((cycle <= other_until && timing_other.t_rp > timing.t_rp) ? timing_other.t_rp : timing.t_rp) - 1;
           refresh_count = 0;
           refresh_armed = 1'b1;
         end
@@ -400,7 +408,7 @@ module doradito_dram (
         if (dfi_wrdata_en) begin
           write_taken = 1'b1;
           write_beat(slot);
-        end else if (last_reset_cycle < slot.issued) begin
+        end else if (last_quiet_cycle < slot.issued) begin
           fail($sformatf("dfi_wrdata_en low for beat %0d of WR in cycle %0d", slot.beat, slot.issued));
         end else begin
           cells[slot.location].corrupt = 1'b1;
@@ -409,7 +417,7 @@ module doradito_dram (
         if (dfi_rddata_en) begin
           read_taken = 1'b1;
           read_beat(slot);
-        end else if (last_reset_cycle < slot.issued) begin
+        end else if (last_quiet_cycle < slot.issued) begin
           fail($sformatf("dfi_rddata_en low for beat %0d of RD in cycle %0d", slot.beat, slot.issued));
         end
       end
@@ -474,22 +482,30 @@ module doradito_dram (
     if (enable) begin
       cycle++;
 
-      // What is sampled at the first edge of a reset was launched before it.
-      if (!(mclk_rst_n && uclk_rst_n)) begin
+      // Edges of the reset are counted from the first after its assertion, and what is sampled
+      // here was launched at the edge before, whose number is launched_low. A reset that falls in
+      // the same time step as this edge counts from the next edge, but the slice may take it at
+      // this one, so its outputs may go quiet an edge early.
+      launched_low = reset_low_cycles;
+      if (!(mclk_rst_n && uclk_rst_n) && !(reset_low_cycles == 0 && edge_reset_time == $realtime)) begin
         reset_low_cycles++;
-        last_reset_cycle = cycle;
+        if (reset_low_cycles == 1) reset_in_window = (edge_reset_time == last_edge_time);
       end else begin
         if (reset_low_cycles > 0) reset_release_cycle = cycle;
         reset_low_cycles = 0;
       end
+      last_edge_time = $realtime;
 
+      // From the second edge on, NOP and both data enables stay low. Data phases from then on
+      // may be missing, and the command launched at the first edge is checked like any other.
+      if (launched_low >= (reset_in_window ? 1 : 2)) last_quiet_cycle = cycle;
       command(dfi_cmd, int'(dfi_bank), dfi_address);
-      if (reset_low_cycles > 0) begin
+      if (launched_low >= 1) begin
         need_prea = 1'b1;
         refresh_armed = 1'b0;
       end
-      if (reset_low_cycles >= 2 && (dfi_wrdata_en || dfi_rddata_en)) begin
-        fail("data enable high while the slice is in reset");
+      if (launched_low >= 2 && (dfi_wrdata_en || dfi_rddata_en)) begin
+        fail($sformatf("data enable high while the slice is in reset, launched at edge %0d", launched_low));
       end
       data_phase();
       if (dfi_wrdata_en || dfi_rddata_en) count_data_cycles++;

@@ -219,8 +219,9 @@ module doradito_mesh (
     mrq_credit_due = {};
   endfunction
 
-  // A beat that the slice had decided to send may still leave up to two uclk cycles into a
-  // transaction reset, so the reset takes hold for outbound beats at its fourth edge.
+  // A beat that the slice had decided to send may still be launched at the second edge of a
+  // transaction reset and sampled at the third, so the reset takes hold for outbound beats at
+  // its fourth edge.
   localparam int GRACE_EDGES = 3;
 
   function automatic bit quiet();
@@ -372,6 +373,7 @@ module doradito_mesh (
   always @(posedge uclk) begin
     bit stop_active;
     bit tx_low;
+    int launched_link_low;
     int pick;
 
     if (!enable) begin
@@ -386,7 +388,8 @@ module doradito_mesh (
       if (uclk_rst_n) stop_sync = {stop_sync[1:0], 1'b1};
       else stop_sync = '0;
       stop_active = stop_sync[2];
-      tx_low = !(mclk_rst_n && uclk_rst_n);
+      // A reset that falls in the same time step as this edge counts from the next edge.
+      tx_low = !(mclk_rst_n && uclk_rst_n) && !(tx_low_edges == 0 && edge_reset_time == $realtime);
       if (tx_low) begin
         tx_low_edges++;
       end else begin
@@ -394,13 +397,27 @@ module doradito_mesh (
         tx_low_edges = 0;
       end
 
-      // nothing moves while the link is in reset
+      // Outbound valid, opcode and last are low from the second edge of a link reset until its
+      // release, and no inbound beat is taken over the same edges. This covers what is sampled
+      // from its third edge up to the first edge after release.
+      launched_link_low = link_low_edges;
+      if (launched_link_low >= 2) begin
+        if (mesh_rsp_valid || mesh_rsp_opcode || mesh_rsp_last) begin
+          fail($sformatf("mesh_rsp valid %0d opcode %0d last %0d, launched at edge %0d of uclk_rst_n",
+                         mesh_rsp_valid, mesh_rsp_opcode, mesh_rsp_last, launched_link_low));
+        end
+        if (mesh_mrq_valid || mesh_mrq_opcode || mesh_mrq_last) begin
+          fail($sformatf("mesh_mrq valid %0d opcode %0d last %0d, launched at edge %0d of uclk_rst_n",
+                         mesh_mrq_valid, mesh_mrq_opcode, mesh_mrq_last, launched_link_low));
+        end
+        if (mesh_req_credit || mesh_fill_credit) begin
+          fail($sformatf("inbound credit req %0d fill %0d, launched at edge %0d of uclk_rst_n",
+                         mesh_req_credit, mesh_fill_credit, launched_link_low));
+        end
+      end
+
       if (!uclk_rst_n) begin
         link_low_edges++;
-        if (link_low_edges >= 2) begin
-          if (mesh_rsp_valid || mesh_mrq_valid) fail("outbound valid while uclk_rst_n is low");
-          if (mesh_req_credit || mesh_fill_credit) fail("inbound credit while uclk_rst_n is low");
-        end
       end else begin
         link_low_edges = 0;
       end

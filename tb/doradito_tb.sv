@@ -112,6 +112,23 @@ module doradito_tb;
     u_ahb.enable = pin_value["models_on"];
   end
 
+  // mclk_rst_n falls on an exact phase, which drive_pin avoids: on the next rising edge of uclk
+  // (1) or mclk (2), in the same time step, or after a delay (0). A zero delay is skipped and
+  // not written as #0, because after #0 Verilator applied the fall to the design's
+  // asynchronous clears only at the next clock edge.
+  int           edge_reset_clock;
+  realtime      edge_reset_delay;
+  event         edge_reset_go;
+
+  always @(edge_reset_go) begin
+    if (edge_reset_clock == 1) @(posedge uclk);
+    else if (edge_reset_clock == 2) @(posedge mclk);
+    else if (edge_reset_delay > 0) #(edge_reset_delay);
+    edge_reset_time = $realtime;
+    pin_value["mclk_rst_n"] = 1'b0;
+    mclk_rst_n = 1'b0;
+  end
+
   // Fast clock edges and output changes during one capture. An output of a fast domain may move
   // only on the rising edges that carry the capture pulses.
   bit           capture_watch;
@@ -126,10 +143,13 @@ module doradito_tb;
   always @(dfi_cmd) if (capture_watch) command_moves.push_back($realtime);
 
   // DFI commands
-  localparam logic [2:0] DFI_NOP = 3'd0;
-  localparam logic [2:0] DFI_ACT = 3'd1;
-  localparam logic [2:0] DFI_RD  = 3'd2;
-  localparam logic [2:0] DFI_WR  = 3'd3;
+  localparam logic [2:0] DFI_NOP  = 3'd0;
+  localparam logic [2:0] DFI_ACT  = 3'd1;
+  localparam logic [2:0] DFI_RD   = 3'd2;
+  localparam logic [2:0] DFI_WR   = 3'd3;
+  localparam logic [2:0] DFI_PRE  = 3'd4;
+  localparam logic [2:0] DFI_PREA = 3'd5;
+  localparam logic [2:0] DFI_REF  = 3'd6;
 
   // run settings
   string        test_name;

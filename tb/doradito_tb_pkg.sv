@@ -24,6 +24,9 @@ package doradito_tb_pkg;
   int       bench_errors = 0;
   int       error_limit = 30;
 
+  // when the bench last drove a reset pin in the same time step as a clock edge
+  realtime  edge_reset_time = -1.0;
+
   function automatic void bench_error(string source, string message);
     bench_errors++;
     $display("[%0t] ERROR %s: %s", $realtime, source, message);

@@ -321,6 +321,96 @@
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // RRIP state after hits that follow each other closely
+
+  function string list_text(int items [$]);
+    string text;
+    text = "";
+    foreach (items[k]) text = {text, k > 0 ? " " : "", $sformatf("%0d", items[k])};
+    return text;
+  endfunction
+
+  // Sixteen fresh sets, one per bank. Eight new sectors fill ways 0 to 7 of each with RRPV 2,
+  // then eight writes hit the eight sectors of one set at the given gaps in uclk cycles. Every
+  // RRPV of the set is then 0, so the ninth sector raises them all to 3 and evicts way 0. The
+  // victim shows in the write-backs of its dirty lines and in the row of the ninth sector.
+  task rrip_after_hits(int uniform_from);
+    int sets [16];
+    int tags [16][9];
+    int gaps [16][$];
+    int order [16][$];
+    int pick;
+    int victim;
+    int misses;
+    line_addr_t line;
+    line_addr_t ninth;
+    longint writes;
+    string what;
+
+    // the first eight sets of a uniform batch hit ways 0 to 7 in order at one gap each, the
+    // others in a random order at mixed gaps
+    foreach (sets[s]) begin
+      sets[s] = fresh_set_in_bank(s);
+      foreach (tags[s][k]) tags[s][k] = fresh_tag();
+      for (int k = 0; k < 7; k++) gaps[s].push_back((uniform_from >= 0 && s < 8) ? uniform_from + s : random.range(2, 9));
+      for (int k = 0; k < 8; k++) begin
+        pick = (uniform_from >= 0 && s < 8) ? k : random.below(k + 1);
+        order[s].insert(pick, k);
+      end
+    end
+
+    // allocations, each answered before the next in its set
+    for (int k = 0; k < 8; k++) begin
+      foreach (sets[s]) write_line(line_at(tags[s][k], sets[s], k));
+      u_mesh.wait_idle(4000, "sectors for the RRIP check");
+    end
+    foreach (sets[s]) begin
+      for (int k = 0; k < 8; k++) begin
+        line = line_at(tags[s][k], sets[s], k);
+        wait_stored(line, "sectors for the RRIP check");
+        if (u_dram.way_of_line.exists(line) && u_dram.way_of_line[line] != 3'(k)) begin
+          fail($sformatf("RRIP check: sector %0d of fresh set %0d placed in way %0d, expected the lowest invalid way %0d",
+                         k, sets[s], u_dram.way_of_line[line], k));
+        end
+      end
+    end
+    writes = u_dram.count_wr;
+
+    // eight hits to one set at a time
+    foreach (sets[s]) begin
+      @(posedge uclk);
+      for (int k = 0; k < 8; k++) begin
+        write_line(line_at(tags[s][order[s][k]], sets[s], 8 + order[s][k]));
+        if (k < 7) uclk_cycles(gaps[s][k]);
+      end
+      u_mesh.wait_idle(4000, "hits for the RRIP check");
+    end
+
+    // the ninth sector once every hit is in the DRAM
+    for (int k = 0; k < 20000 && u_dram.count_wr < writes + 128; k++) @(posedge mclk);
+    mclk_cycles(16);
+    foreach (sets[s]) write_line(line_at(tags[s][8], sets[s], 20));
+    settle_traffic("ninth sectors for the RRIP check");
+
+    misses = 0;
+    foreach (sets[s]) begin
+      what = $sformatf("RRIP after hits to ways %s at gaps %s, set %0d", list_text(order[s]), list_text(gaps[s]), sets[s]);
+      ninth = line_at(tags[s][8], sets[s], 20);
+      wait_stored(ninth, what);
+      victim = -1;
+      for (int k = 0; k < 8; k++) begin
+        if (u_mesh.write_backs_of.exists(line_at(tags[s][k], sets[s], k))) victim = k;
+      end
+      if (victim != 0 || (u_dram.way_of_line.exists(ninth) && u_dram.way_of_line[ninth] != 3'd0)) begin
+        misses++;
+        fail($sformatf("%s: ninth sector placed in way %0d, victim written back from way %0d, expected way 0",
+                       what, u_dram.way_of_line.exists(ninth) ? int'(u_dram.way_of_line[ninth]) : -1, victim));
+      end
+    end
+    if (misses > 0) note($sformatf("RRIP after eight hits: %0d of 16 sets evicted another way than 0", misses));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   task test_evict();
     line_addr_t victim [$];
     line_addr_t other [$];
@@ -411,6 +501,10 @@
     end
     for (int k = 0; k < 9; k++) u_mesh.read(victim[k]);
     settle_traffic("reads of nine sectors");
+
+    // hits 2 to 9 uclk cycles apart must all reach the RRIP state
+    rrip_after_hits(2);
+    rrip_after_hits(-1);
 
     // random traffic with many sectors per set
     traffic_pool(3, 20, 32);
@@ -1451,6 +1545,84 @@
     release_misses(what);
   endtask
 
+  // mclk_rst_n alone on exact phases of a busy link. Kinds of link event: a response beat (0), a
+  // request leaving the input FIFO (1), a memory read (2) and a DFI command (3). Phases: on the
+  // next rising uclk edge (0) or mclk edge (1), 1 ps after the edge that launched the event (2),
+  // 1 ps before the next edge of its clock (3), or anywhere in between (4).
+  function string link_event_text(int kind);
+    case (kind)
+      0: return "a response beat";
+      1: return "a request leaving the input FIFO";
+      2: return "a memory read";
+      default: return "a DFI command";
+    endcase
+  endfunction
+
+  function string phase_text(int phase, realtime delay);
+    case (phase)
+      0: return "on the next rising uclk edge";
+      1: return "on the next rising mclk edge";
+      2: return "1 ps after the edge";
+      3: return "1 ps before the next edge";
+      default: return $sformatf("%0.3f ns after the edge", delay + 0.001);
+    endcase
+  endfunction
+
+  // The event is looked for 1 ps after each edge of its clock, so that it was launched there.
+  task wait_link_event(int kind, output realtime period, output bit seen);
+    realtime last_edge;
+    seen = 1'b0;
+    period = 0;
+    last_edge = -1;
+    for (int k = 0; k < 20000 && !seen; k++) begin
+      if (kind == 3) @(posedge mclk);
+      else @(posedge uclk);
+      if (last_edge >= 0) period = $realtime - last_edge;
+      last_edge = $realtime;
+      #0.001;
+      case (kind)
+        0: seen = mesh_rsp_valid;
+        1: seen = mesh_req_credit;
+        2: seen = mesh_mrq_valid && !mesh_mrq_opcode;
+        default: seen = dfi_cmd != DFI_NOP;
+      endcase
+      if (period == 0) seen = 1'b0;
+    end
+  endtask
+
+  task reset_on_phase(int kind, int phase);
+    string what;
+    realtime period;
+    realtime delay;
+    bit seen;
+
+    start_producer(100000);
+    #(random.range(200, 600));
+    wait_link_event(kind, period, seen);
+    delay = 0;
+    if (phase == 3) delay = period - 0.002;
+    if (phase >= 4) delay = random.range(2, int'(period * 1000) - 3) * 0.001;
+    what = $sformatf("mclk_rst_n %s of %s", phase_text(phase, delay), link_event_text(kind));
+    if (!seen) fail($sformatf("%s: no such event within 20000 cycles", what));
+    if (u_mesh.trace) note(what);
+    edge_reset_clock = (phase == 0) ? 1 : (phase == 1) ? 2 : 0;
+    edge_reset_delay = delay;
+    -> edge_reset_go;
+    wait (mclk_rst_n == 1'b0);
+
+    // requests sent during the reset stay in the input FIFO until the slice is ready
+    #5;
+    u_mesh.read(line_at(fresh_tag(), fresh_set(), 1));
+    write_line(line_at(fresh_tag(), fresh_set(), 2));
+    #11;
+    drive_pin("mclk_rst_n", 1'b1);
+    copy_from_shadow();
+    stop_producer();
+    recover(what, 300);
+    wait_fills_returned(what);
+    u_mesh.check_link_idle(what);
+  endtask
+
   task test_resets();
     int sweep_m;
     int sweep_u;
@@ -1487,6 +1659,11 @@
     u_mesh.fill_latency_max = 16;
     for (int k = 0; k < sweep_m; k++) sweep_step(1'b1, 1'b0, k);
     for (int k = 0; k < sweep_u; k++) sweep_step(1'b0, 1'b1, 4 * k + random.below(4));
+
+    // mclk_rst_n alone on clock edges and between them, while the link is busy
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int phase = 0; phase < 5; phase++) reset_on_phase(kind, phase);
+    end
     final_check(1'b1);
   endtask
 
@@ -1573,6 +1750,310 @@
     settle_traffic("timing traffic");
   endtask
 
+  //--------------------------------------------------------------------------------------------
+  // the oldest command under a stream of younger ones
+
+  // requests of the mesh, found by line once beat 0 has left, and their answers
+  task sent_request(line_addr_t line, bit write, output request_rec found);
+    found = null;
+    for (int k = 0; k < 4000 && found == null; k++) begin
+      @(posedge uclk);
+      foreach (scoreboard.outstanding[id]) begin
+        if (scoreboard.outstanding[id].line == line && scoreboard.outstanding[id].write == write
+            && scoreboard.outstanding[id].state == REQ_SENT) begin
+          found = scoreboard.outstanding[id];
+        end
+      end
+    end
+    if (found == null) fail($sformatf("%s of line %h never sent", write ? "write" : "read", line));
+  endtask
+
+  function bit answered(request_rec request);
+    return !scoreboard.outstanding.exists(int'(request.id)) || scoreboard.outstanding[int'(request.id)] != request;
+  endfunction
+
+  // time from beat 0 to the answer, or -1 when limit_ns have passed
+  task wait_answer(request_rec request, realtime limit_ns, output realtime taken);
+    taken = -1;
+    if (request == null) return;
+    while (!answered(request) && $realtime - request.sent_at < limit_ns) @(posedge uclk);
+    if (answered(request)) taken = $realtime - request.sent_at;
+  endtask
+
+  // answer bound for a request held behind a stream
+  realtime answer_bound_ns = 1000;
+
+  // DFI commands of one bank, with PREA and REF
+  typedef struct {
+    logic [2:0] command;
+    logic [7:0] address;
+  } bank_command_t;
+
+  bank_command_t bank_log [$];
+  bit            bank_watch;
+  bit            bank_open_at_start;
+  logic [7:0]    bank_row_at_start;
+
+  task watch_bank(int bank);
+    bank_log = {};
+    bank_open_at_start = u_dram.bank_open[bank];
+    bank_row_at_start = u_dram.bank_row[bank];
+    bank_watch = 1'b1;
+    fork
+      while (bank_watch) begin
+        @(posedge mclk);
+        if ((dfi_cmd inside {DFI_ACT, DFI_RD, DFI_WR, DFI_PRE} && dfi_bank == 4'(bank))
+            || dfi_cmd inside {DFI_PREA, DFI_REF}) begin
+          bank_log.push_back('{dfi_cmd, dfi_address});
+        end
+      end
+    join_none
+  endtask
+
+  function string command_text(bank_command_t item);
+    case (item.command)
+      DFI_ACT:  return $sformatf("ACT %0d", item.address);
+      DFI_RD:   return $sformatf("RD %0d", item.address);
+      DFI_WR:   return $sformatf("WR %0d", item.address);
+      DFI_PRE:  return "PRE";
+      DFI_PREA: return "PREA";
+      DFI_REF:  return "REF";
+      default:  return "?";
+    endcase
+  endfunction
+
+  function string bank_log_text(int most);
+    string text;
+    text = "";
+    foreach (bank_log[k]) begin
+      if (k == most) return $sformatf("%s ... (%0d commands)", text, bank_log.size());
+      text = {text, k > 0 ? ", " : "", command_text(bank_log[k])};
+    end
+    return bank_log.size() == 0 ? "no command" : text;
+  endfunction
+
+  // A PRE that closes the row of a queued read before the read's RD.
+  function bit row_closed_before_read(logic [7:0] row, logic [4:0] column);
+    bit open;
+    logic [7:0] open_row;
+    open = bank_open_at_start;
+    open_row = bank_row_at_start;
+    foreach (bank_log[k]) begin
+      case (bank_log[k].command)
+        DFI_ACT: begin
+          open = 1'b1;
+          open_row = bank_log[k].address;
+        end
+        DFI_RD: if (open && open_row == row && bank_log[k].address == 8'(column)) return 1'b0;
+        DFI_PRE: begin
+          if (open && open_row == row) return 1'b1;
+          open = 1'b0;
+        end
+        DFI_PREA: open = 1'b0;
+        default: ;
+      endcase
+    end
+    return 1'b0;
+  endfunction
+
+  task wait_refresh(string what);
+    longint refreshes;
+    refreshes = u_dram.count_ref;
+    for (int k = 0; k < 20000 && u_dram.count_ref == refreshes; k++) @(posedge mclk);
+    if (u_dram.count_ref == refreshes) fail($sformatf("%s: no refresh in 20000 cycles", what));
+    mclk_cycles(timing_from_regs(copy_timing).t_rfc + 32);
+  endtask
+
+  // One present sector in every bank, and a stream that leaves one bank alone: read hits to
+  // lines 0 to 7, or sequential writes to all 32 lines with the send queue kept full. The reads
+  // keep 16 requests outstanding, which issues an RD about every second cycle. With eight the
+  // RDs come every four cycles or so, and a WR finds its t_rtw gap.
+  int stream_sets [16];
+  int stream_tag;
+  bit stream_stop;
+  bit stream_done;
+
+  task start_stream(bit writes, int quiet_bank);
+    stream_stop = 1'b0;
+    stream_done = 1'b0;
+    fork
+      begin
+        int bank;
+        int column;
+        bank = (quiet_bank + 1) % 16;
+        column = 0;
+        while (!stream_stop) begin
+          if (writes && u_mesh.send_queue.size() < 2) begin
+            write_line(line_at(stream_tag, stream_sets[bank], column));
+            column = (column + 1) % 32;
+            if (column == 0) bank = (bank + 1) % 16;
+            if (bank == quiet_bank) bank = (bank + 1) % 16;
+          end
+          if (!writes && scoreboard.count_live() + u_mesh.send_queue.size() < 16) begin
+            bank = random.below(15);
+            if (bank >= quiet_bank) bank++;
+            u_mesh.read(line_at(stream_tag, stream_sets[bank], random.below(8)));
+          end
+          @(posedge uclk);
+        end
+        stream_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task stop_stream();
+    stream_stop = 1'b1;
+    wait (stream_done);
+  endtask
+
+  // Read stream: a write W to another sector of the quiet bank, then a read R of that line.
+  // Write stream: a read R of the quiet bank's own sector, then a write W to another row of it.
+  // Both must be answered within the bound, R with W's data when it follows W, and the row of
+  // the read must not be closed for the younger write before its RD.
+  task oldest_under_stream(bit writes, int quiet_bank, line_addr_t other);
+    string what;
+    line_addr_t read_line;
+    line_addr_t write_line_at;
+    request_rec read_request;
+    request_rec write_request;
+    realtime read_taken;
+    realtime write_taken;
+    realtime late;
+    logic [7:0] read_row;
+
+    what = writes ? "read behind a write stream" : "write and read behind a read stream";
+    write_line_at = other;
+    read_line = writes ? line_at(stream_tag, stream_sets[quiet_bank], random.below(8)) : other;
+    read_row = {u_dram.way_of_line[writes ? line_at(stream_tag, stream_sets[quiet_bank], 0) : other],
+                set_of(read_line)[8:4]};
+    // A refresh closes every row, and the activates after it leave gaps in the stream, so the
+    // stream starts just after one. The next is t_refi away.
+    wait_refresh(what);
+    start_stream(writes, quiet_bank);
+    #300;
+    watch_bank(quiet_bank);
+    if (writes) begin
+      u_mesh.read(read_line);
+      write_line(write_line_at);
+      sent_request(read_line, 1'b0, read_request);
+      sent_request(write_line_at, 1'b1, write_request);
+    end else begin
+      write_line(write_line_at);
+      u_mesh.read(read_line);
+      sent_request(write_line_at, 1'b1, write_request);
+      sent_request(read_line, 1'b0, read_request);
+    end
+    wait_answer(read_request, answer_bound_ns, read_taken);
+    wait_answer(write_request, answer_bound_ns, write_taken);
+    stop_stream();
+
+    if (read_request != null && read_taken < 0) begin
+      wait_answer(read_request, 40000, late);
+      fail($sformatf("%s: read of line %h (bank %0d) not answered within %0.0f ns, answered after %0.0f ns once the stream stopped",
+                     what, read_line, quiet_bank, answer_bound_ns, late));
+    end
+    if (write_request != null && write_taken < 0) begin
+      wait_answer(write_request, 40000, late);
+      fail($sformatf("%s: write of line %h (bank %0d) not acknowledged within %0.0f ns, acknowledged after %0.0f ns once the stream stopped",
+                     what, write_line_at, quiet_bank, answer_bound_ns, late));
+    end
+    if (writes && row_closed_before_read(read_row, column_of(read_line))) begin
+      fail($sformatf("%s: bank %0d row %0d closed before the RD of the older read, commands %s",
+                     what, quiet_bank, read_row, bank_log_text(12)));
+    end
+    bank_watch = 1'b0;
+    if (read_taken >= 0 && write_taken >= 0) begin
+      note($sformatf("%s: read answered after %0.1f ns, write after %0.1f ns", what, read_taken, write_taken));
+    end
+    settle_traffic(what);
+  endtask
+
+  task oldest_first();
+    int quiet_bank;
+    line_addr_t others [2];
+    line_addr_t lines [$];
+
+    quiet_bank = 3;
+    stream_tag = fresh_tag();
+    for (int bank = 0; bank < 16; bank++) stream_sets[bank] = fresh_set_in_bank(bank);
+    foreach (others[k]) others[k] = line_at(fresh_tag(), fresh_set_in_bank(quiet_bank), random.below(32));
+    for (int column = 0; column < 8; column++) begin
+      for (int bank = 0; bank < 16; bank++) lines.push_back(line_at(stream_tag, stream_sets[bank], column));
+    end
+    foreach (others[k]) lines.push_back(others[k]);
+    foreach (lines[k]) write_line(lines[k]);
+    settle_traffic("sectors for the streams");
+    foreach (lines[k]) wait_stored(lines[k], "sectors for the streams");
+
+    oldest_under_stream(1'b0, quiet_bank, others[0]);
+    oldest_under_stream(1'b1, quiet_bank, others[1]);
+  endtask
+
+  // With t_rcd 20 and t_ras 4, a read of row A and then a write to row B of one bank must go
+  // ACT A, RD A, PRE, ACT B, WR B. All banks are precharged just after a refresh.
+  task read_before_precharge();
+    int bank;
+    line_addr_t read_line;
+    line_addr_t write_line_at;
+    request_rec read_request;
+    request_rec write_request;
+    realtime read_taken;
+    realtime write_taken;
+    logic [7:0] row_a;
+    logic [7:0] row_b;
+    bank_command_t expected [$];
+    bit same;
+    string text;
+
+    bank = random.below(16);
+    read_line = line_at(fresh_tag(), fresh_set_in_bank(bank), random.below(32));
+    write_line_at = line_at(fresh_tag(), fresh_set_in_bank(bank), random.below(32));
+    write_line(read_line);
+    write_line(write_line_at);
+    settle_traffic("rows for t_ras below t_rcd");
+    wait_stored(read_line, "rows for t_ras below t_rcd");
+    wait_stored(write_line_at, "rows for t_ras below t_rcd");
+    row_a = {u_dram.way_of_line[read_line], set_of(read_line)[8:4]};
+    row_b = {u_dram.way_of_line[write_line_at], set_of(write_line_at)[8:4]};
+    expected.push_back('{DFI_ACT, row_a});
+    expected.push_back('{DFI_RD, 8'(column_of(read_line))});
+    expected.push_back('{DFI_PRE, 8'h0});
+    expected.push_back('{DFI_ACT, row_b});
+    expected.push_back('{DFI_WR, 8'(column_of(write_line_at))});
+
+    reg_write(REG_DRAM_TIMING0, 32'h2B04_0D14);
+    wait_refresh("t_ras below t_rcd");
+
+    watch_bank(bank);
+    u_mesh.read(read_line);
+    write_line(write_line_at);
+    sent_request(read_line, 1'b0, read_request);
+    sent_request(write_line_at, 1'b1, write_request);
+    wait_answer(read_request, 2000, read_taken);
+    wait_answer(write_request, 2000, write_taken);
+    mclk_cycles(80);
+    bank_watch = 1'b0;
+
+    same = bank_log.size() == expected.size();
+    foreach (expected[k]) begin
+      if (same && (bank_log[k].command != expected[k].command || bank_log[k].address != expected[k].address)) same = 1'b0;
+    end
+    if (!same) begin
+      text = "";
+      foreach (expected[k]) text = {text, k > 0 ? ", " : "", command_text(expected[k])};
+      fail($sformatf("t_ras below t_rcd: bank %0d saw %s, expected %s", bank, bank_log_text(12), text));
+    end
+    if (read_taken < 0) fail($sformatf("t_ras below t_rcd: read of line %h not answered within 2000 ns", read_line));
+    if (write_taken < 0) fail($sformatf("t_ras below t_rcd: write of line %h not acknowledged within 2000 ns", write_line_at));
+    if (read_taken < 0 || write_taken < 0) begin
+      // The slice cannot make progress under this setting, and the setting may not change with
+      // requests outstanding, so the run ends here.
+      finish_run();
+    end
+    settle_traffic("t_ras below t_rcd");
+    reg_write(REG_DRAM_TIMING0, timing_regs_default().timing0);
+  endtask
+
   task test_dram_timing();
     longint refs;
     longint cycles;
@@ -1600,7 +2081,7 @@
     reg_write(REG_DRAM_TIMING2, regs.timing2);
     timing_traffic(300);
 
-    // a reset of mclk alone: defaults until the copy arrives, refresh counted from the PREA
+    // a reset of mclk alone: defaults until the copy arrives, refresh counted again after the PREA
     start_producer(100000);
     #(random.range(300, 900));
     stop_producer();
@@ -1626,6 +2107,10 @@
     program_timing(timing_regs_default());
     u_dram.phy_latency = 6;
     timing_traffic(300);
+
+    // the oldest command is served under a stream, and no row closes before its hit
+    oldest_first();
+    read_before_precharge();
     final_check(1'b1);
   endtask
 
