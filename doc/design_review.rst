@@ -6,7 +6,8 @@ The architecture plan was reviewed against the statement of work before design w
 finding below came with a failing case, and the plan and the specification now carry its fix.
 A second review of the plan added six cases (S1 to S6), and one more case (A1) came up while the
 specification was written. Two cases came from the routed layout: L1 has a decision rather than a fix and stays open,
-and L2 is fixed in the capture constraints.
+and L2 is fixed in the capture constraints. Three faults (R1 to R3) were found in the RTL after
+release 1.1.
 
 The RTL is now written and carries every RTL fix below. The two Murphi models have been run, and
 their findings and counterexamples are in the last section. All twelve testbench runs pass under
@@ -322,6 +323,51 @@ Found in the layout
        sign-off's slack check reads the same figures. ``make check-latch-selftest`` fails on
        three damaged copies (late, early and inverted latch). No flow stage has timed the
        checks yet.
+
+Found in the RTL after release 1.1
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scheduler takes the oldest eligible command, and younger commands keep reloading the
+       turnaround and precharge timers that the oldest waits on. A write behind a read stream
+       waits for a forced refresh (about 24 us), a read behind a write stream and a conflicting
+       write sees its row activated and precharged again and again, and with ``t_rcd`` = 20 and
+       ``t_ras`` = 4 the read is never answered.
+     - high
+     - An entry that has been the oldest for 64 cycles outside refresh gets the pick alone, and
+       hits queued before a bank's conflict keep the row open (slice specification,
+       Scheduler).
+     - ``test=dram_timing``, the three starvation steps: each fails on the RTL of release 1.1
+       and passes now (Runs, RTL fixes after release 1.1).
+   * - R2
+     - A lookup that reads its set's RRIP field before the P4 writes of up to four passes ahead
+       of it writes their ways back with the old RRPVs. After eight back-to-back hits to one set
+       a new sector evicts way 1 to 7 instead of way 0 in about one round in five.
+     - medium
+     - Each lookup starts from the newest field of its set (slice specification, Pending-update
+       table).
+     - ``test=evict``, the RRIP step (32 rounds): fails on the RTL of release 1.1 in 14 to 24
+       rounds, passes now.
+   * - R3
+     - The reset synchronizers clear their outputs asynchronously, and the outputs enter the
+       synchronous logic as data, so a reset near a clock edge reaches each flop through its own
+       path. A credit counter can land on 7 or 0, a memory read can leave without its
+       outstanding bit, and the DFI command's bits can split into an illegal command.
+     - high
+     - A registered output stage in every synchronizer, so each domain takes the reset at one
+       edge (slice specification, Resets).
+     - ``make check-resets``: the structural check fails on the RTL of release 1.1 (659 uses of
+       a reset outside clear pins and synchronizer stages) and passes now, and its unit bench
+       fails when the output changes between clock edges. No zero-delay run can show the fault.
 
 Model findings
 ==============

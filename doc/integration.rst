@@ -293,8 +293,10 @@ slice specification (Clock tree budget) gives the figures.
 Resets
 ======
 
-Each reset pin is active low, asserted asynchronously and released through a two-flop reset
-synchronizer in each domain it reaches. A pin may be released on any phase of any clock.
+Each reset pin is active low. It clears a two-flop reset synchronizer in each domain it reaches
+at once, the domain's logic takes the reset at the second rising edge of its clock after the
+assertion, and the release passes three edges. A pin may be asserted and released on any phase
+of any clock.
 
 .. list-table::
    :header-rows: 1

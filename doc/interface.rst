@@ -709,6 +709,7 @@ the channel, and keeps its DRAM state across the slice's resets.
      - channel
      - counts as a PRE of every bank for the rules above
 
+With no other command queued, a command issues at most 6 cycles after the rules allow it.
 PREA and PRE to an already precharged bank are legal. A WR or RD burst that a reset cuts short
 leaves that column's content undefined, which does not matter because every sector is invalid
 after the sweep.
@@ -1163,10 +1164,13 @@ Resets at the ports
 The reset pins may be asserted and released on any phase of any clock. Below, the first rising
 edge of a clock after an assertion is the first that comes more than a flop's setup time after
 it, and an assertion that falls within that window counts from the next edge. The minimum low
-times are derived in the Doradito slice specification (Resets, Minimum lengths): 16 ns for ``mclk_rst_n``
-and ``hclk_rst_n``, and the longest memory read (assumed 2 us, a chip parameter) for
-``uclk_rst_n``. The slice is ready at least 512 mclk cycles after the transaction reset is
-released, and ``STATUS.ready`` shows it.
+times are derived in the Doradito slice specification (Resets, Minimum lengths): 16 ns for
+``mclk_rst_n`` and ``hclk_rst_n``, and the longest memory read (assumed 2 us, a chip parameter)
+for ``uclk_rst_n``. The slice is ready at least 512 mclk cycles after the transaction reset is
+released, and at most 576 mclk cycles after the release, or ``t_rp`` + 64 cycles after the start
+PREA if that is later. ``STATUS.ready`` shows ready within 6 hclk plus 3 mclk cycles, reads 0
+from 6 hclk plus 5 mclk cycles after a transaction reset is asserted, and after ``hclk_rst_n``
+alone may read 0 for up to 6 hclk cycles after the release.
 
 A request is taken into the slice when its beat 0 leaves the input FIFO, which is the edge at
 which its credit pulse rises. A request taken before the transaction reset is asserted is lost
@@ -1187,14 +1191,15 @@ served after the slice is ready.
    * - ``mesh_req``
      - beats within credit are taken into the FIFO throughout and served after ready, the rest
        of a write whose beat 0 had been taken is discarded with its credits
-     - nothing is taken while the pin is low, the FIFO is emptied and the mesh holds four
-       credits again
+     - nothing is taken from the second rising uclk edge after the assertion until release,
+       the FIFO is emptied and the mesh holds four credits again
      - unaffected
    * - ``mesh_fill``
      - fills for reads sent before the reset are discarded as they arrive, with their credits,
        also during the reset
-     - outstanding fills are discarded by the mesh stop, the FIFO is emptied and the mesh holds
-       four credits again
+     - outstanding fills are discarded by the mesh stop, nothing is taken from the second rising
+       uclk edge after the assertion until release, the FIFO is emptied and the mesh holds four
+       credits again
      - unaffected
    * - ``mesh_rsp``
      - a started read-data message is finished with beat 1 poisoned and zero, then no valid until
@@ -1218,7 +1223,7 @@ served after the slice is ready.
      - unaffected
    * - AHB and ``err_irq``
      - unaffected, ``STATUS.ready`` reads 0 until ready, the mclk configuration copy returns to
-       its defaults until the copy after release arrives
+       its defaults until the copy after release arrives, which is before the start PREA
      - unaffected, ``STATUS.ready`` reads 0 until ready
      - ``ahb_hreadyout`` high, ``ahb_hresp`` 0, ``ahb_hrdata`` 0 and ``err_irq`` low from the
        second rising hclk edge after the assertion, registers to defaults, a transfer in progress

@@ -69,4 +69,5 @@ the placement runs.
 
 RTL freeze is declared at commit 71e718a, the last RTL change (the tag entry's constant bits,
 called for by the sign-off rtl check). Later RTL changes need a reason from a report, a review
-or a failing test.
+or a failing test. The three fixes after release 1.1 (a9174e9, 0d7dd23, 48ea70e) each came with
+a test that fails on the RTL before them (runs/rtl_fixes.rst).
