@@ -3,7 +3,10 @@ Mutant survivors
 
 ``signoff run --only lock,design,bench,coverage,mutants`` on commit 8f9779a catches 30 of the
 30 mutants drawn over all modules and 19 of the 20 in control logic. Two survivors of the
-earlier draw were answered with tests, and one stays.
+earlier draw were answered with tests, and one stays. The same run on ef068d3, after the three
+RTL fixes of runs/rtl_fixes.rst, gives the same counts (four of the catches in each draw are
+hangs) with the same survivor, now numbered 98, and coverage of 99.4% of lines and 98.6% of
+branches.
 
 RRIP read enable stuck at 1
 ---------------------------
