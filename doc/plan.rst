@@ -1634,7 +1634,11 @@ register. The runs are ``test=basic``, ``test=collisions``, ``test=evict``, ``te
 ``test=occ`` and ``test=workload``. The workload run prints ``FIGURE dram_lines_per_kcycle N``
 as defined in the interface specification, and goes on to mixed traffic for the power activity.
 
-None of the testbench runs has passed yet, because the testbench is still being brought up.
+Zero-delay simulation puts a reset edge cleanly on one side of every clock edge, so no run can
+show a reset that reaches the logic between edges. ``make check-resets`` checks that structure
+instead: it reads the RTL through Yosys with ``test_mode`` low and fails where a reset pin or an
+asynchronously cleared flop reaches anything but clear pins and synchronizer stages, and a unit
+testbench fails when a synchronizer's output changes between clock edges.
 
 Two Murphi models check the ordering rules: a message model (one requester, one memory, two
 lines in one set, one way, and a reset of each domain) and a cycle model of the pipeline with

@@ -32,6 +32,13 @@ commits change the flow for the next base layers (spare cells, a scan_en tree, t
 timed in capture, the ECO stage's fixes), so release 1.1 is built from its own commit,
 `58c6367`. Release 1.2 has not been built.
 
+Three RTL faults found after release 1.1 are fixed on main, each with a test that fails on the
+RTL of 1.1 (runs/rtl_fixes.rst): the scheduler starved its oldest command behind younger ones
+(a9174e9), back-to-back lookups of one set lost RRPV updates (0d7dd23), and the reset
+synchronizers asserted into synchronous logic between clock edges (48ea70e, checked by the new
+`make check-resets`). The layout of release 1.1 does not carry them, so no signed-off layout
+matches the RTL on main until a new layout is built and signed off (Open).
+
 Timing figures of paths that touch the register files and SRAMs, and the Liberty views of the
 block, are estimates, because the kit gives those macros one typical timing view, which the
 constraints derate for the slow and fast corners.
@@ -83,6 +90,17 @@ pass an enable launched on the rising edge, which check-latch fails by its launc
 from 2624cac `make signoff` runs check-latch among the own checks), and every sign-off check. Test inputs that we write ourselves are in tests/cases (tests/README.rst).
 
 Open:
+- A layout of the fixed RTL, with `make signoff` on a clean checkout and every own check. LAYOUT_RUN_TEXT
+- The interface specification gives no bound on how long a request may wait for its answer.
+  A request that replays for a resource (a miss id, an outbound slot, an eviction engine or
+  room in the pending-update table) retries every eight cycles, and a new request may take the
+  freed resource in between, so no bound follows from the scheduler's alone; none is stated.
+- The testbench's starvation steps ask for an answer within 1 us, which is tighter than the
+  worst case that the slice specification gives (32 x B cycles, 4.9 us with the default timing).
+- The interface specification does not say what a read returns when a later write to the same
+  column issues within its read latency (`t_rtw` below `t_rl` - `t_wl` + 2), and the
+  testbench's DRAM model returns the newer data then. The listed runs do not meet the case; seed 8
+  of `test=dram_timing` does.
 - Release 1.2, the next base layers, is not built yet. Its flow changes are in: spare cells,
   the scan_en tree, the enable latches timed in capture with check-latch among the own checks,
   and the ECO stage's fixes below. The first full placement with them (a clean clone of 7881512
