@@ -90,7 +90,7 @@ pass an enable launched on the rising edge, which check-latch fails by its launc
 from 2624cac `make signoff` runs check-latch among the own checks), and every sign-off check. Test inputs that we write ourselves are in tests/cases (tests/README.rst).
 
 Open:
-- A layout of the fixed RTL, with `make signoff` on a clean checkout and every own check. LAYOUT_RUN_TEXT
+- A layout of the fixed RTL, with `make signoff` on a clean checkout and every own check. A first layout of the fixed RTL is being built (commit `2ed0059`, not a release run); its figures are not in yet.
 - The interface specification gives no bound on how long a request may wait for its answer.
   A request that replays for a resource (a miss id, an outbound slot, an eviction engine or
   room in the pending-update table) retries every eight cycles, and a new request may take the
