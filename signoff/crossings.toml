@@ -64,28 +64,28 @@ scheme = "reset"
 from = ["mclk_rst_n", "uclk_rst_n"]
 to = ["u_mclk_tx_rst.*_reg", "u_uclk_tx_rst.*_reg"]
 modes = ["func"]
-reason = "The transaction reset is the AND of both pins, asserted at once into the mclk and the uclk transaction synchronizers and released through two flops in each clock (slice specification, Resets). Capture holds every reset pin high by case analysis, so only func sees this crossing."
+reason = "The transaction reset is the AND of both pins, clearing the mclk and the uclk transaction synchronizers at once and released through two flops in each clock; a third flop without a clear takes the assertion into each domain's logic at a clock edge (slice specification, Resets). Capture holds every reset pin high by case analysis, so only func sees this crossing."
 
 [[crossing]]
 scheme = "reset"
 from = ["mclk_rst_n"]
 to = ["u_mclk_local_rst.*_reg"]
 modes = ["func"]
-reason = "mclk_rst_n alone resets the mclk copy of the configuration and the mclk half of the register handshakes through its own two-flop synchronizer (slice specification, Resets)."
+reason = "mclk_rst_n alone resets the mclk copy of the configuration and the mclk half of the register handshakes through its own two-flop synchronizer and registered output stage (slice specification, Resets)."
 
 [[crossing]]
 scheme = "reset"
 from = ["uclk_rst_n"]
 to = ["u_uclk_link_rst.*_reg"]
 modes = ["func"]
-reason = "uclk_rst_n alone resets the link framing, input FIFOs, credits, outstanding set and pending-fill mask through its own two-flop synchronizer (slice specification, Resets)."
+reason = "uclk_rst_n alone resets the link framing, input FIFOs, credits, outstanding set and pending-fill mask through its own two-flop synchronizer and registered output stage (slice specification, Resets)."
 
 [[crossing]]
 scheme = "reset"
 from = ["hclk_rst_n"]
 to = ["u_hclk_rst.*_reg"]
 modes = ["func"]
-reason = "hclk_rst_n resets the register port through its own two-flop synchronizer (slice specification, Resets)."
+reason = "hclk_rst_n resets the register port through its own two-flop synchronizer and registered output stage (slice specification, Resets)."
 
 # Static test pin
 [[crossing]]
