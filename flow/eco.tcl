@@ -103,12 +103,13 @@ proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
       set worst [expr {max($worst, $slew)}]
       set box [$iterm getBBox]
       lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
     }
     if {$worst > $threshold_ps && [llength $loads] > $max_loads} {
       lappend slow [list [$net getName] $worst $loads]
     }
   }
+  set master [[ord::get_db] findMaster $buffer_cell]
   set count 0
   foreach entry [lsort -index 0 $slow] {
     lassign $entry net_name worst loads
@@ -123,15 +124,24 @@ proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
         set y [expr {$y + [lindex $pin 2] / [llength $cluster]}]
       }
       incr count
-      # Pins are found one by one: a list of escaped names would be quoted again.
-      set load_pins {}
+      # The buffer is made in the database, because insert_buffer legalizes it at once, and
+      # the legalizer, never set up in this session, stops on a division by zero (SIGFPE in
+      # Opendp::pointOffMacro, OpenROAD 26Q2). It goes to the cluster's centre and is
+      # legalized with the other new cells.
+      set buffer [odb::dbInst_create $block $master ${prefix}_$count]
+      set buffered [odb::dbNet_create $block ${prefix}_net_$count]
       foreach pin $cluster {
-        lappend load_pins [get_pins [lindex $pin 0]]
+        set load [lindex $pin 3]
+        $load disconnect
+        $load connect $buffered
       }
-      # The buffer goes to the cluster's centre, and is legalized with the other new cells
-      insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins \
-        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-      set buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
+      foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+          $term connect [$block findNet $net_name]
+        } elseif {[$term isOutputSignal]} {
+          $term connect $buffered
+        }
+      }
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED
     }
