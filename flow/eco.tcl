@@ -103,13 +103,12 @@ proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
       set worst [expr {max($worst, $slew)}]
       set box [$iterm getBBox]
       lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $iterm]
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
     if {$worst > $threshold_ps && [llength $loads] > $max_loads} {
       lappend slow [list [$net getName] $worst $loads]
     }
   }
-  set master [[ord::get_db] findMaster $buffer_cell]
   set count 0
   foreach entry [lsort -index 0 $slow] {
     lassign $entry net_name worst loads
@@ -124,24 +123,15 @@ proc split_slow_nets {threshold_ps min_loads max_loads buffer_cell prefix} {
         set y [expr {$y + [lindex $pin 2] / [llength $cluster]}]
       }
       incr count
-      # The buffer is made in the database, because insert_buffer legalizes it at once, and
-      # the legalizer, never set up in this session, stops on a division by zero (SIGFPE in
-      # Opendp::pointOffMacro, OpenROAD 26Q2). It goes to the cluster's centre and is
-      # legalized with the other new cells.
-      set buffer [odb::dbInst_create $block $master ${prefix}_$count]
-      set buffered [odb::dbNet_create $block ${prefix}_net_$count]
+      # Pins are found one by one: a list of escaped names would be quoted again.
+      set load_pins {}
       foreach pin $cluster {
-        set load [lindex $pin 3]
-        $load disconnect
-        $load connect $buffered
+        lappend load_pins [get_pins [lindex $pin 0]]
       }
-      foreach term [$buffer getITerms] {
-        if {[$term isInputSignal]} {
-          $term connect [$block findNet $net_name]
-        } elseif {[$term isOutputSignal]} {
-          $term connect $buffered
-        }
-      }
+      # The buffer goes to the cluster's centre, and is legalized with the other new cells
+      insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $load_pins \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      set buffer [[[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getFirstOutput] getInst]
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED
     }
@@ -212,6 +202,20 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
     unset_case_analysis $test_pins
     # Nets within a tenth of the cells' limit of 320 ps are split first, while every net still
     # has its extracted wires. A net that repair_design makes has none until it is routed.
+    # insert_buffer legalizes each new buffer at once, and a legalizer never set up in this
+    # session stops on a division by zero (SIGFPE in Opendp::pointOffMacro, first layout of
+    # the fixed RTL). A legalization with every cell locked sets it up and moves nothing.
+    set fixed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+      }
+    }
+    detailed_placement
+    foreach inst $fixed {
+      $inst setPlacementStatus PLACED
+    }
     set split_buffers [split_slow_nets 288 12 12 BUFx4f_ASAP7_75t_R eco_split]
     puts "eco $mode: $split_buffers buffers split the loads of slow nets"
     repair_design -slew_margin 25 -cap_margin 25
