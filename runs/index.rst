@@ -46,6 +46,9 @@ Run                             Commit   Stage      mclk WNS (ps)  uclk WNS     
 ``cts``, spares clustered       99f053a  clock tree -4.6           +17.6        -31      +7.8    n/a       n/a        4,403 / 4 / 82
 ``cts``, spares on leaves       ed53d77  clock tree +4.8           +19.6        0        +7.2    n/a       n/a        4,305 / 9 / 36
 ``route``, global, spares       ed53d77  global rt. -35.1          -2.7         -1,708   +8.0    0         n/a        155 / 34 / 10
+``place``, RTL fixes            2ed0059  placement  -9.0           +55.6        -34.2    n/a     n/a       12,665
+``cts``, RTL fixes              2ed0059  clock tree +6.0           +18.6        0        +8.0    n/a       n/a        4,508 / 16 / 44
+``route``, global, RTL fixes    2ed0059  global rt. -22.4          -6.8         -314     +8.0    0         n/a        117 / 23 / 10
 =============================== ======== ========== ============== ============ ======== ======= ========= ========== ======================
 
 "Hold buffers" counts the buffers that the hold repairs of the func, capture and shift sessions
@@ -59,7 +62,9 @@ runs/clock_tree.rst gives the clock tree runs and their figures, and runs/spares
 with spare cells, whose tree and global-route stages ran with two threads. The two ``scan_en`` tree rows
 read hold as the stage reports now do, with the constraints read after the parasitics. The
 release 1.1 run's tree stage reads -14.7 ps that way, on the same scan-in paths (Scan enable
-runs). The scan_en and spare rows each carry one change of the next base layer alone.
+runs). The scan_en and spare rows each carry one change of the next base layer alone. The three
+"RTL fixes" rows are the first layout of the RTL with the fixes of runs/rtl_fixes.rst, with
+all the next base layers (runs/routing.rst, The first layout of the fixed RTL).
 
 A star means the run used that commit's RTL with flow scripts and constraints that were
 committed later (in b33b837), so it cannot be repeated exactly from the history. DRC counts and global-route

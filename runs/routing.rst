@@ -470,3 +470,62 @@ that it did not change; their effect on the tree has not been measured. On the l
 the 1.1 form of the ECO ended at its estimate (+3.6 ps); this placement also starts 20.2 ps
 further from closing. The capture and shift sessions, finishing and sign-off were not run on
 this layout.
+
+The first layout of the fixed RTL
+---------------------------------
+
+The RTL with the three fixes of runs/rtl_fixes.rst was laid out from an empty build folder on a
+clone of 2ed0059 (14 backend threads, not a release run), to see what the fixes cost and to try
+the ECO's second func round. Synthesis gave 66,727 cells (1,034 more than the RTL of 1.1, 89 of
+them flops), and the tree stage reads better than the first placement with spares:
+
+======================= ================= ================ ============ ====================
+Stage                   mclk WNS (ps)     uclk WNS (ps)    Hold (ps)    Hold buffers f/c/s
+======================= ================= ================ ============ ====================
+placement               -9.0 (6 ep.)      +55.6            n/a
+tree stage              +6.0              +18.6            +8.0         4,508 / 16 / 44
+global route, func      -22.4 (53 ep.)    -6.8 (6 ep.)     +8.0         117 / 23 / 10
+detailed route          0 violations in 68.7 minutes
+ECO func, before repair -37.5             (all clocks)     -1.7
+======================= ================= ================ ============ ====================
+
+The six placement endpoints run from a tag syndrome register in P3 into the replay queue's
+reason registers. The worst endpoint after the tree, before its repair (-141.1 ps), was the
+enable of a split clock gate of the pending-update table's row 2, also fed from P3; the
+repair ended at +6.0 ps with 640 cells resized.
+
+The ECO's func session stopped twice before its repair could run. Its split of slow nets (the
+ECO stage's own, for net11782 with 113 loads at 324.5 ps and net9567 with 51 at 301.9 ps) used
+insert_buffer, which legalizes each new buffer at once, and the legalizer had never been set
+up in a session opened on a routed database, so the first call stopped with SIGFPE in
+``Opendp::pointOffMacro``. Buffers made directly in the database (fd501bd) got past it, but the
+repair that followed stopped with EST-0104 ("inconsistent parasitics state"). The stage now
+legalizes once with every cell locked before the split (6b22138), which set the legalizer up
+and moved nothing on this database (0.0 um displacement in a scratch session, where
+insert_buffer then placed a buffer on net11782). With that, the first func round ran through:
+
+======================================== ==========================================
+Step                                     Figure
+======================================== ==========================================
+before repair                            -37.5 ps setup (185 endpoints), -1.7 ps hold
+split of slow nets                       2 nets, 23 buffers
+design repair                            102 buffers on 73 nets, 9 cells resized
+setup repair, estimate                   +5.6 ps (186 resized, 166 of them threshold swaps)
+hold repair                              2 buffers, +5.0 ps
+route                                    389 nets (71 of them worker-edge nets), first
+                                         attempt, 32 minutes, 0 violations, 36.4 GB
+after the route, extracted               -8.3 ps setup (21 endpoints), -0.7 ps hold (1)
+======================================== ==========================================
+
+::
+
+    eco func: worst setup -8.3 ps, worst hold -0.7 ps, 0 pins over their slew limit at the end
+    func slow setup {mclk} wns_ps -8.3 tns_ps -89.0 failing_endpoints 21
+
+The worst paths before and after run from ``u_tag_pipe.p4_cmd_reg`` into the scheduler's
+candidate registers (``cand_col[18]``, then ``cand_act[9]``), through the new entry's
+eligibility, which the fix of the scheduler lengthened (the urgent hold and the hit limit for
+late hits). The route again gave back about 14 ps of the estimate, as on the first placement
+with spares (18.2 ps). The second func round started from this database, but the session
+ended before it had finished, so whether it closes the gap is not known; the capture and shift
+sessions, the views and sign-off did not run on this layout.

@@ -90,7 +90,18 @@ pass an enable launched on the rising edge, which check-latch fails by its launc
 from 2624cac `make signoff` runs check-latch among the own checks), and every sign-off check. Test inputs that we write ourselves are in tests/cases (tests/README.rst).
 
 Open:
-- A layout of the fixed RTL, with `make signoff` on a clean checkout and every own check. A first layout of the fixed RTL is being built (commit `2ed0059`, not a release run); its figures are not in yet.
+- A layout of the fixed RTL, signed off by `make signoff` on a clean checkout with an empty
+  build folder, with every own check. A first layout of it (a clone of 2ed0059 with the ECO
+  changes up to 6b22138, 14 threads, not a release run) routed in detail with no violation (mclk
+  +6.0 ps after the tree, -22.4 ps at global route) and its ECO's first func round routed on its
+  first attempt to -8.3 ps setup (21 endpoints, from the tag pipeline's P4 into the scheduler's
+  candidate registers) and -0.7 ps hold, against its own estimate of +5.6 ps; the second func
+  round (2ed0059), which repairs from that round's extracted wires, did not finish in the
+  session. The capture and shift sessions, finishing, the views, `make scan-table`, sign-off and
+  the own checks have not run on it. On its tree-stage database, standing in for the final one,
+  the sign-off command's rtl, structure, size, equiv and crossings checks pass, and gatesim
+  passes 23 of 24 runs, the final netlist's occ run failing only on the chain table, which each
+  layout must renew (runs/routing.rst, The first layout of the fixed RTL).
 - The interface specification gives no bound on how long a request may wait for its answer.
   A request that replays for a resource (a miss id, an outbound slot, an eviction engine or
   room in the pending-update table) retries every eight cycles, and a new request may take the
@@ -101,9 +112,9 @@ Open:
   column issues within its read latency (`t_rtw` below `t_rl` - `t_wl` + 2), and the
   testbench's DRAM model returns the newer data then. The listed runs do not meet the case; seed 8
   of `test=dram_timing` does.
-- Release 1.2, the next base layers, is not built yet. Its flow changes are in: spare cells,
-  the scan_en tree, the enable latches timed in capture with check-latch among the own checks,
-  and the ECO stage's fixes below. The first full placement with them (a clean clone of 7881512
+- Release 1.2, the next base layers with the RTL fixes, is not built yet. Its flow changes are
+  in: spare cells, the scan_en tree, the enable latches timed in capture with check-latch among
+  the own checks, and the ECO stage's fixes below. The first full placement with them (a clean clone of 7881512
   with the ECO changes, 14 backend threads, not a release run) was routed in detail with no
   violation: 1,239 spares (runs/spares.rst), scan_en 7 to 9 buffers deep (Scan enable runs),
   mclk insertion 353.3 ps after the detailed route (Clock tree runs). Its ECO stage, the
@@ -129,7 +140,11 @@ Open:
   not rebuilt). On the first placement with spares the ECO's last form (06f8979), which times
   the nets that its repair changes from their global routes, routed on its first attempt but
   left the func session at -13.6 ps on 21 endpoints, 18.2 ps under its own estimate (Routing
-  runs): the next base cannot be released until that gap is traced and closed.
+  runs), and on the first layout of the fixed RTL at -8.3 ps, 13.9 ps under it. A second func
+  round that repairs from the first round's extracted wires is now in the flow (2ed0059) and
+  has not been seen to finish; the next base cannot be released until the gap is closed. The
+  ECO's split of slow nets also met a SIGFPE in insert_buffer's legalizer on that layout, now
+  avoided by a locked legalization before the split (6b22138).
 - Weaknesses that no check measures: the tag ECC sweep flips one entry per set at a time, in
   the way that hits; the minimum clock insertion in the Liberty views is that of the
   controllers' own flops beside the pins (doc/integration.rst); and the occ test's chain table
