@@ -526,6 +526,8 @@ The worst paths before and after run from ``u_tag_pipe.p4_cmd_reg`` into the sch
 candidate registers (``cand_col[18]``, then ``cand_act[9]``), through the new entry's
 eligibility, which the fix of the scheduler lengthened (the urgent hold and the hit limit for
 late hits). The route again gave back about 14 ps of the estimate, as on the first placement
-with spares (18.2 ps). The second func round started from this database, but the session
-ended before it had finished, so whether it closes the gap is not known; the capture and shift
+with spares (18.2 ps). The second func round started from this database at -8.3 ps setup and
+-0.3 ps hold, resized four cells (three up, one threshold swap) and added one hold buffer to
+an estimate of +5.6 ps and +5.0 ps, and had 27 nets to route (8 changed, 19 worker-edge nets).
+Its route had not finished when the session ended, so whether it closes the gap is not known; the capture and shift
 sessions, the views and sign-off did not run on this layout.

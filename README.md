@@ -96,8 +96,9 @@ Open:
   +6.0 ps after the tree, -22.4 ps at global route) and its ECO's first func round routed on its
   first attempt to -8.3 ps setup (21 endpoints, from the tag pipeline's P4 into the scheduler's
   candidate registers) and -0.7 ps hold, against its own estimate of +5.6 ps; the second func
-  round (2ed0059), which repairs from that round's extracted wires, did not finish in the
-  session. The capture and shift sessions, finishing, the views, `make scan-table`, sign-off and
+  round (2ed0059), which repairs from that round's extracted wires, estimated +5.6 ps with four
+  resized cells and one hold buffer, and its route of 27 nets had not finished when the session
+  ended. The capture and shift sessions, finishing, the views, `make scan-table`, sign-off and
   the own checks have not run on it. On its tree-stage database, standing in for the final one,
   the sign-off command's rtl, structure, size, equiv and crossings checks pass, and gatesim
   passes 23 of 24 runs, the final netlist's occ run failing only on the chain table, which each
