@@ -1093,6 +1093,11 @@ wait as above, and the order of their messages is free. A request also waits whi
 outstanding for another line with the same set and line-in-sector bits, and is then served as
 usual.
 
+No bound is given on how long a request may wait while it replays for a resource inside the
+slice (an outbound slot, a miss id, an eviction engine, room in the pending-update table or an
+allocatable way), because a request that arrives later can take a freed resource first. The same
+holds for the requests that wait behind it.
+
 Errors on the path
 ------------------
 
@@ -1173,12 +1178,13 @@ from 6 hclk plus 5 mclk cycles after a transaction reset is asserted, and after 
 alone may read 0 for up to 6 hclk cycles after the release.
 
 A request is taken into the slice when its beat 0 leaves the input FIFO, which is the edge at
-which its credit pulse rises. A request taken before the transaction reset is asserted is lost
-with no response, unless its response had already started on the mesh. With ``mclk_rst_n``
-alone, a beat that the slice had already decided to send when the reset reached uclk still
-leaves. The last such beat is launched at the second rising uclk edge after the assertion, so
-the mesh stop can sample it up to the third. A request still in the input FIFO is kept and
-served after the slice is ready.
+which its credit pulse rises. A request taken up to the first rising uclk edge after the
+transaction reset is asserted is lost with no response, unless its response had already started
+on the mesh. With ``mclk_rst_n`` alone, a beat that the slice had already decided to send when
+the reset reached uclk still leaves. The last such beat is launched at the second rising uclk
+edge after the assertion, so the mesh stop can sample it up to the third. A request that is
+still in the input FIFO after the first rising uclk edge is kept and served after the slice is
+ready.
 
 .. list-table::
    :header-rows: 1
@@ -1189,8 +1195,9 @@ served after the slice is ready.
      - ``uclk_rst_n`` alone
      - ``hclk_rst_n`` alone
    * - ``mesh_req``
-     - beats within credit are taken into the FIFO throughout and served after ready, the rest
-       of a write whose beat 0 had been taken is discarded with its credits
+     - beats within credit are taken into the FIFO throughout and served after ready, except a
+       request that leaves the FIFO at the first rising uclk edge after the assertion, and the
+       rest of a write whose beat 0 had been taken is discarded with its credits
      - nothing is taken from the second rising uclk edge after the assertion until release,
        the FIFO is emptied and the mesh holds four credits again
      - unaffected
@@ -1258,8 +1265,9 @@ Throughput
 The workload run measures the DRAM side and prints ``FIGURE dram_lines_per_kcycle N``. N is the
 number of lines moved on the DFI data bus per 1,000 mclk cycles, counted as the cycles with
 ``dfi_wrdata_en`` or ``dfi_rddata_en`` high divided by two, scaled to 1,000 cycles and rounded
-down. It is measured for two streams, and N holds in every window of 2,048 cycles with no REF
-inside, once the stream is under way:
+down. It is measured for two streams, and N holds in every window of 2,048 cycles that keeps 32
+cycles clear of each refresh, from its REF to ``t_rfc`` after it, once the stream has run 100
+cycles:
 
 * read hits across all 16 banks;
 * sequential full-line writes into present sectors.
