@@ -54,6 +54,77 @@ proc footprint {inst} {
   return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
+# Nets whose pins the repair changed: every net of an added or removed cell, and the old and new
+# nets of a cell whose pins moved to other nets, as when a buffer takes over some loads. Names
+# are given without escapes, as the extracted parasitics name them.
+proc rewired_nets {block before} {
+  set rewired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    if {[dict exists $before $name]} {
+      set old [lindex [dict get $before $name] 3]
+      if {$old eq $nets} {
+        continue
+      }
+      set nets [concat $nets $old]
+    }
+    foreach net_name $nets {
+      dict set rewired [string map {\\ {}} $net_name] 1
+    }
+  }
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net_name [lindex $state 3] {
+        dict set rewired [string map {\\ {}} $net_name] 1
+      }
+    }
+  }
+  return $rewired
+}
+
+# A copy of a SPEF file without the nets named in the dict
+proc write_spef_without {spef_in spef_out dropped} {
+  set in [open $spef_in r]
+  set out [open $spef_out w]
+  fconfigure $in -buffersize 1048576
+  fconfigure $out -buffersize 1048576
+  set in_name_map 0
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {[string match {\*END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set in_name_map 0
+      if {[info exists drop_index([lindex [split $line " "] 1])]} {
+        set skip 1
+        continue
+      }
+    } elseif {$line eq "*NAME_MAP"} {
+      set in_name_map 1
+    } elseif {$in_name_map && [regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
+      if {[dict exists $dropped [string map {\\ {}} $name]]} {
+        set drop_index($index) 1
+      }
+    } elseif {[string match {\*PORTS*} $line]} {
+      set in_name_map 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+}
+
 # Loads of a net split into clusters of at most max_loads pins, halving the longer side of the
 # cluster's bounding box at its median pin until every cluster is small enough. Each element is
 # {pin_name x y}, in microns.
@@ -230,7 +301,33 @@ if {$eco_repair && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 0)
     set eco_setup_tns_percent 5
     # The margin covers the hold buffers and the route that follow. Repaired to +0.9 ps, the
     # worst endpoint of the func session of 9a5e280 routed at -0.5 ps.
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
+    # The repair times every net that it touches from its global route, even a net whose wire
+    # it keeps, and a long net's estimate can be short of its extraction: on the first layout of
+    # the fixed RTL the 40-load net of place6921 timed 15 ps faster once a cell on it was resized,
+    # so the repair reported +5.6 ps where the extracted wires read -4.2 ps. A second call sees
+    # the same estimates and stops at the same point. After each call the extracted parasitics
+    # are therefore read again for every net whose pins the repair kept, and the next call's
+    # margin grows by the gap between the repair's own figure and that reading.
+    set eco_setup_target 3e-12
+    set setup_margin 5
+    set spef_kept $build/${stage}_kept.spef
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
+      set estimated_slack [sta::worst_slack_cmd max]
+      set rewired [rewired_nets $block $before]
+      write_spef_without $build/${stage}_before.spef $spef_kept $rewired
+      read_spef_corners $spef_kept
+      set pass_slack [sta::worst_slack_cmd max]
+      puts "eco $mode: setup pass $pass at a margin of $setup_margin ps, worst setup\
+        [sta::format_time $estimated_slack 1] ps as repaired and [sta::format_time $pass_slack 1] ps\
+        with the extracted parasitics read again ([dict size $rewired] rewired nets estimated)"
+      if {$pass_slack >= $eco_setup_target} {
+        break
+      }
+      set gap [sta::format_time [expr {$estimated_slack - $pass_slack}] 1]
+      set setup_margin [expr {max($setup_margin, ceil(5 + $gap))}]
+    }
+    file delete $spef_kept
   }
   # A margin of 2 ps left two scan-in paths at -1.2 ps once the shift session's 56 nets were
   # routed on the layout of 2db7e0e.
