@@ -54,9 +54,10 @@ proc footprint {inst} {
   return [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
 }
 
-# Nets whose pins the repair changed: every net of an added or removed cell, and the old and new
-# nets of a cell whose pins moved to other nets, as when a buffer takes over some loads. Names
-# are given without escapes, as the extracted parasitics name them.
+# Nets whose pins the repair changed: every net of an added or removed cell, and the nets that a
+# kept cell left or joined, as when a buffer takes over some loads. A kept cell's other nets,
+# its clock among them, keep their wires. Names are given without escapes, as the extracted
+# parasitics name them.
 proc rewired_nets {block before} {
   set rewired {}
   foreach inst [$block getInsts] {
@@ -73,7 +74,18 @@ proc rewired_nets {block before} {
       if {$old eq $nets} {
         continue
       }
-      set nets [concat $nets $old]
+      set changed {}
+      foreach net_name $nets {
+        if {$net_name ni $old} {
+          lappend changed $net_name
+        }
+      }
+      foreach net_name $old {
+        if {$net_name ni $nets} {
+          lappend changed $net_name
+        }
+      }
+      set nets $changed
     }
     foreach net_name $nets {
       dict set rewired [string map {\\ {}} $net_name] 1
