@@ -531,3 +531,34 @@ with spares (18.2 ps). The second func round started from this database at -8.3 
 an estimate of +5.6 ps and +5.0 ps, and had 27 nets to route (8 changed, 19 worker-edge nets).
 Its route had not finished when the session ended, so whether it closes the gap is not known; the capture and shift
 sessions, the views and sign-off did not run on this layout.
+
+The second round finished in the next session, from the same build folder: -5.9 ps setup on 12
+endpoints and +4.4 ps hold, 11.5 ps under its estimate, though only 27 nets were routed again.
+Four resized cells cannot move 38 endpoints by 14 ps, so the estimate itself was wrong. A
+scratch session on the first round's database repeated the repair and timed the worst new
+endpoint (``u_tag_pipe.p3_match[0]``, from the scheduler's probe) at each step:
+
+================================================ ============ ====================
+Parasitics in the session                        Worst setup  ``p3_match[0]``
+================================================ ============ ====================
+extracted                                        -8.3         -6.4
+global route estimate of every net               -9.0         -2.8
+estimate, then the extracted read over it        -8.3         -6.4
+after the repair (4 cells resized)               +5.6         +11.3
+after the repair, the extracted read again       -4.2         -3.7
+================================================ ============ ====================
+
+On that path the whole difference is one net: place6921, a BUFx10 with 40 loads, whose wire
+to place6919 timed 59.2 ps in the repair's view and 74.3 ps extracted. The repair times every
+net that it touches from its global route, even where the wire stays, and a second call of the
+repair sees the same estimates and stops at the same point (a scratch pass gave -3.7 ps).
+
+The ECO stage now reads the extracted SPEF again after each call of the setup repair, for
+every net whose pins the repair kept, and gives the next call a margin of 5 ps plus the gap
+between the repair's own figure and that reading (f2f4406, 6ac5d4b). On the same database the
+passes read -4.2 ps at a margin of 5, +2.8 ps at 15 and +9.1 ps at 18, with 385 threshold swaps
+and 24 nets to route.
+
+The shift session of the old form ran out of memory in its route (the kernel stopped the
+router at 35.8 GB) while the scratch session above ran beside it. No other session runs beside
+a detailed route on this machine.

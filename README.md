@@ -103,10 +103,11 @@ Open:
   the sign-off command's rtl, structure, size, equiv and crossings checks pass, and gatesim
   passes 23 of 24 runs, the final netlist's occ run failing only on the chain table, which each
   layout must renew (runs/routing.rst, The first layout of the fixed RTL).
-- The interface specification gives no bound on how long a request may wait for its answer.
-  A request that replays for a resource (a miss id, an outbound slot, an eviction engine or
-  room in the pending-update table) retries every eight cycles, and a new request may take the
-  freed resource in between, so no bound follows from the scheduler's alone; none is stated.
+- No bound is given on how long a request may wait while it replays for a resource (a miss id,
+  an outbound slot, an eviction engine, room in the pending-update table or an allocatable way),
+  and the interface specification says so (Ordering and collisions). Such a request retries
+  every eight cycles, and a new request may take the freed resource in between, so no bound
+  follows from the scheduler's alone.
 - The testbench's starvation steps ask for an answer within 1 us, which is tighter than the
   worst case that the slice specification gives (32 x B cycles, 4.9 us with the default timing).
 - The interface specification does not say what a read returns when a later write to the same
