@@ -562,3 +562,37 @@ and 24 nets to route.
 The shift session of the old form ran out of memory in its route (the kernel stopped the
 router at 35.8 GB) while the scratch session above ran beside it. No other session runs beside
 a detailed route on this machine.
+
+With that form (6ac5d4b) the ECO stage ran again from the same 5_route.odb, in the same build
+folder, with 14 threads:
+
+========================================= ==================================================
+Step                                      Figure
+========================================= ==================================================
+func 1, before repair                     -37.5 ps setup, -1.7 ps hold
+func 1, split and design repair           23 buffers on 2 nets, 102 buffers on 73 nets
+func 1, setup pass 1, margin 5 ps         +5.6 ps as repaired, -12.1 ps read again (198
+                                          rewired nets estimated)
+func 1, setup pass 2, margin 23 ps        +26.9 ps as repaired, +10.1 ps read again
+func 1, changes                           141 cells added, 791 threshold swaps, 32 resized
+                                          or moved, 401 nets routed on the first attempt
+                                          (33.6 minutes, 36.2 GB)
+func 1, after the route                   +13.3 ps setup, -0.7 ps hold (one endpoint, FF)
+func 2                                    one hold buffer, 21 nets routed (30.8 minutes),
+                                          +13.3 ps setup, +4.4 ps hold
+capture                                   nothing to repair, +13.3 ps, +4.4 ps
+shift                                     14 hold buffers, 43 nets routed (28.3 minutes),
+                                          hold -7.3 ps before, +2.9 ps after
+========================================= ==================================================
+
+::
+
+    eco func: setup pass 2 at a margin of 23.0 ps, worst setup 26.9 ps as repaired and 10.1 ps
+      with the extracted parasitics read again (198 rewired nets estimated)
+    eco func: worst setup 13.3 ps, worst hold -0.7 ps, 0 pins over their slew limit at the end
+    func slow setup {mclk} wns_ps 13.3 tns_ps 0.0 failing_endpoints 0
+    func slow setup {uclk} wns_ps 90.5 tns_ps 0.0 failing_endpoints 0
+
+The route came out 3.2 ps better than the reading, so the reading, unlike the repair's own
+figure, can be trusted here. The second pass also lifted uclk from +16.6 ps to +90.5 ps, since
+its margin of 23 ps covered every uclk path below it, mostly by threshold swaps.
