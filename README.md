@@ -36,8 +36,17 @@ Three RTL faults found after release 1.1 are fixed on main, each with a test tha
 RTL of 1.1 (runs/rtl_fixes.rst): the scheduler starved its oldest command behind younger ones
 (a9174e9), back-to-back lookups of one set lost RRPV updates (0d7dd23), and the reset
 synchronizers asserted into synchronous logic between clock edges (48ea70e, checked by the new
-`make check-resets`). The layout of release 1.1 does not carry them, so no signed-off layout
-matches the RTL on main until a new layout is built and signed off (Open).
+`make check-resets`). The layout of release 1.1 does not carry them. A layout of the fixed RTL
+with the ECO stage of 6ac5d4b (a clone whose build folder began empty for synthesis to detailed
+route in an earlier session, 14 backend threads, not a release run) closes timing: mclk +13.3 ps
+setup in func and capture, uclk +90.5 ps, hold +4.4 ps (func and capture, FF) and +2.9 ps
+(shift, FF), 85,096 cells, SLVT 4.4% (runs/routing.rst). On it every own check passes,
+check-clock-tree included (mclk insertion 349.0 ps at SS against 350, skew 72.5 ps), and
+`signoff run --record` had passed every group it had finished (lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, macros, lvs, drc,
+parasitics, electrical, slack, corners, power, ir) when this was written; its verdict is in
+runs/signoff.rst once recorded. The release run from a clean checkout with an empty build
+folder has not been made (Open).
 
 Timing figures of paths that touch the register files and SRAMs, and the Liberty views of the
 block, are estimates, because the kit gives those macros one typical timing view, which the
@@ -90,19 +99,10 @@ pass an enable launched on the rising edge, which check-latch fails by its launc
 from 2624cac `make signoff` runs check-latch among the own checks), and every sign-off check. Test inputs that we write ourselves are in tests/cases (tests/README.rst).
 
 Open:
-- A layout of the fixed RTL, signed off by `make signoff` on a clean checkout with an empty
-  build folder, with every own check. A first layout of it (a clone of 2ed0059 with the ECO
-  changes up to 6b22138, 14 threads, not a release run) routed in detail with no violation (mclk
-  +6.0 ps after the tree, -22.4 ps at global route) and its ECO's first func round routed on its
-  first attempt to -8.3 ps setup (21 endpoints, from the tag pipeline's P4 into the scheduler's
-  candidate registers) and -0.7 ps hold, against its own estimate of +5.6 ps; the second func
-  round (2ed0059), which repairs from that round's extracted wires, estimated +5.6 ps with four
-  resized cells and one hold buffer, and its route of 27 nets had not finished when the session
-  ended. The capture and shift sessions, finishing, the views, `make scan-table`, sign-off and
-  the own checks have not run on it. On its tree-stage database, standing in for the final one,
-  the sign-off command's rtl, structure, size, equiv and crossings checks pass, and gatesim
-  passes 23 of 24 runs, the final netlist's occ run failing only on the chain table, which each
-  layout must renew (runs/routing.rst, The first layout of the fixed RTL).
+- The fixed RTL's layout, signed off by `make signoff SIGNOFF_FLAGS=--release` on a clean
+  checkout with an empty build folder, with every own check. The layout above (Status) came
+  from stages built in two sessions and is not that run; the flow is the same, and runs repeat
+  exactly at a fixed thread count, so the release run should give the same figures.
 - No bound is given on how long a request may wait while it replays for a resource (a miss id,
   an outbound slot, an eviction engine, room in the pending-update table or an allocatable way),
   and the interface specification says so (Ordering and collisions). Such a request retries
@@ -124,7 +124,9 @@ Open:
   runs/signoff.csv still hold release 1.1's layout and must be renewed from the final base
   (`make scan-table`, `make signoff SIGNOFF_FLAGS=--record`) before the release run.
 - The mclk insertion at SS, 358.7 ps in release 1.1 against 350 with the 5% late derate: the
-  one listed miss. The first placement with spares reads 353.3 ps routed (skew 66.2 ps), before
+  one listed miss of that release. The layout of the fixed RTL reads 349.0 ps (349.1 ps in
+  capture), so check-clock-tree passes there by 0.9 ps; the pending row stays until a release
+  run confirms it. The first placement with spares reads 353.3 ps routed (skew 66.2 ps), before
   its ECO stage. A sixth tree structure, every clock net above the leaves routed on M6 and M7,
   was built from the same placement to the detailed route: 353.4 ps with 71.2 ps of skew, so it
   was not taken (Clock tree runs: what the lower resistance saves, the via stacks and the
@@ -142,11 +144,12 @@ Open:
   not rebuilt). On the first placement with spares the ECO's last form (06f8979), which times
   the nets that its repair changes from their global routes, routed on its first attempt but
   left the func session at -13.6 ps on 21 endpoints, 18.2 ps under its own estimate (Routing
-  runs), and on the first layout of the fixed RTL at -8.3 ps, 13.9 ps under it. A second func
-  round that repairs from the first round's extracted wires is now in the flow (2ed0059) and
-  has not been seen to finish; the next base cannot be released until the gap is closed. The
-  ECO's split of slow nets also met a SIGFPE in insert_buffer's legalizer on that layout, now
-  avoided by a locked legalization before the split (6b22138).
+  runs), and on the first layout of the fixed RTL at -8.3 ps. The cause was the repair's own
+  view, which times every net that it touches from its global route; the stage now reads the
+  extracted parasitics again after each setup repair and repairs again with a wider margin
+  (f2f4406, 6ac5d4b), and that layout's func session then routed to +13.3 ps. The ECO's split
+  of slow nets also met a SIGFPE in insert_buffer's legalizer on that layout, now avoided by a
+  locked legalization before the split (6b22138).
 - Weaknesses that no check measures: the tag ECC sweep flips one entry per set at a time, in
   the way that hits; the minimum clock insertion in the Liberty views is that of the
   controllers' own flops beside the pins (doc/integration.rst); and the occ test's chain table
