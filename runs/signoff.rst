@@ -538,3 +538,46 @@ only, its listed row (358.7 ps at SS in func, 358.8 ps in capture, against 350):
 
 Not run with this release: the Murphi models (``make model``, outside ``make signoff``) and the
 own checks' selftests, which last ran on the layout of release 1.0.
+
+Sign-off of the fixed RTL's layout
+==================================
+
+``signoff run signoff/doradito.toml -D layout=build/doradito --record --out
+build/signoff/full`` and the own checks of ``make signoff``, run side by side, on the layout of
+the fixed RTL with the ECO stage of 6ac5d4b: a clone whose build folder began empty in the
+session before for synthesis to the detailed route (clone of 2ed0059, same stages), with the
+ECO, finish and views of 6ac5d4b and the chain table of 607e34e, 14 backend threads. Not a
+release run: its stages were built in two sessions, and ``--release`` was not given.
+
+::
+
+    SIGNOFF PASS doradito: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+All 28 groups passed (lock, size, structure, design, bench, placement, equiv, grid, coverage,
+crossings, lvs, parasitics, electrical, gatesim 24 of 24, slack 66 of 66, corners, macros, drc,
+mutants, rtl, power, ir, exceptions, clocks, constrained, sdc, routing, goals). The run took 84
+minutes, 47 of them in the timing audits of exceptions, clocks, constrained and sdc, against 64
+minutes for the whole run of 1.1.
+
+============================== ================= =================
+Figure                         1.1 (58c6367)     fixed RTL
+============================== ================= =================
+setup, mclk, func and capture  +3.6 ps           +13.3 ps
+hold, worst (shift, FF)        +1.4 ps           +2.1 ps
+synthesized cells              65,693            66,727
+placed cells                   81,975            85,096
+cell area                      13,195.8 um2      13,617.2 um2
+wire length                    891,849 um        919,996 um
+power at TT, workload          147.8 mW          148.6 mW
+IR drop                        2.37%             2.37%
+clock-pin slew at TT           48.2 ps           48.6 ps
+mixed workload end             38,106 ns         37,149 ns
+============================== ================= =================
+
+Own checks, all passed: check-resets, check-final (85,096 cells, SLVT 3,742 or 4.4%,
+utilization 0.635, 1,239 spares, farthest logic cell 20.3 um from a spare group),
+check-clock-tree (mclk 349.0 ps at SS in func and 349.1 ps in capture against 350, skew 72.5
+ps, uclk 223.4 ps and 45.9 ps), check-latch (worst hold +10.0 ps, mclk at FF), sim-scan,
+sim-reset and sim-occ. check-clock-tree passes by 0.9 ps here, against its one listed miss on
+1.1 (358.7 ps).
