@@ -557,8 +557,8 @@ release run: its stages were built in two sessions, and ``--release`` was not gi
 All 28 groups passed (lock, size, structure, design, bench, placement, equiv, grid, coverage,
 crossings, lvs, parasitics, electrical, gatesim 24 of 24, slack 66 of 66, corners, macros, drc,
 mutants, rtl, power, ir, exceptions, clocks, constrained, sdc, routing, goals). The run took 84
-minutes, 47 of them in the timing audits of exceptions, clocks, constrained and sdc, against 64
-minutes for the whole run of 1.1.
+minutes, against 64 for the run of 1.1: exceptions, clocks, constrained and sdc ended at 78
+minutes and routing at 84.
 
 ============================== ================= =================
 Figure                         1.1 (58c6367)     fixed RTL

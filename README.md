@@ -42,11 +42,10 @@ route in an earlier session, 14 backend threads, not a release run) closes timin
 setup in func and capture, uclk +90.5 ps, hold +4.4 ps (func and capture, FF) and +2.9 ps
 (shift, FF), 85,096 cells, SLVT 4.4% (runs/routing.rst). On it every own check passes,
 check-clock-tree included (mclk insertion 349.0 ps at SS against 350, skew 72.5 ps), and
-`signoff run --record` had passed every group it had finished (lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, macros, lvs, drc,
-parasitics, electrical, slack, corners, power, ir) when this was written; its verdict is in
-runs/signoff.rst once recorded. The release run from a clean checkout with an empty build
-folder has not been made (Open).
+`signoff run --record` ended `SIGNOFF PASS doradito: 28 passed` (hold +2.1 ps, power 148.6 mW,
+runs/signoff.rst, Sign-off of the fixed RTL's layout), which renewed runs/signoff.csv. The
+release run from a clean checkout with an empty build folder has not been made (Open), so the
+block is not released at this RTL, and the targets table below still quotes release 1.1.
 
 Timing figures of paths that touch the register files and SRAMs, and the Liberty views of the
 block, are estimates, because the kit gives those macros one typical timing view, which the
