@@ -49,15 +49,18 @@ Run                             Commit   Stage      mclk WNS (ps)  uclk WNS     
 ``place``, RTL fixes            2ed0059  placement  -9.0           +55.6        -34.2    n/a     n/a       12,665
 ``cts``, RTL fixes              2ed0059  clock tree +6.0           +18.6        0        +8.0    n/a       n/a        4,508 / 16 / 44
 ``route``, global, RTL fixes    2ed0059  global rt. -22.4          -6.8         -314     +8.0    0         n/a        117 / 23 / 10
+``signoff``, release 1.2        df68b70  routed     +13.3          +90.5        0        +2.1 s  0         13,617     2 / 0 / 14
 =============================== ======== ========== ============== ============ ======== ======= ========= ========== ======================
 
 "Hold buffers" counts the buffers that the hold repairs of the func, capture and shift sessions
 inserted at that stage. "f" marks a hold figure of the func mode alone, where the other modes were not timed at that
-stage. "s" marks the sign-off's figure where it is worse than the flow's (shift at FF; the flow read +0.9 ps).
+stage. "s" marks the sign-off's figure where it is worse than the flow's (shift at FF; the flow read +0.9 ps, and +2.9 ps for release 1.2).
 The ``signoff`` rows of 2db7e0e, 9a5e280, 4919e39 and 58c6367 give slack after the ECO stage, whose hold buffers they count; before the ECO the routed mclk slack was
 -43.3 ps in each. The release run's tree and global-route stages gave the databases of 2db7e0e byte for byte, and the run of 4919e39
 took them, and the routed database, from the release run's build folder. Release 1.1 built the layout of 4919e39 from an
 empty build folder, with the same figures throughout; its stage times and memory are in runs/signoff.rst.
+The row of release 1.2 also gives slack after the ECO stage (-37.5 ps routed before it); its tree and global-route
+stages are those of the three "RTL fixes" rows, database for database.
 runs/clock_tree.rst gives the clock tree runs and their figures, and runs/spares.rst the runs
 with spare cells, whose tree and global-route stages ran with two threads. The two ``scan_en`` tree rows
 read hold as the stage reports now do, with the constraints read after the parasitics. The

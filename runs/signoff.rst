@@ -581,3 +581,116 @@ check-clock-tree (mclk 349.0 ps at SS in func and 349.1 ps in capture against 35
 ps, uclk 223.4 ps and 45.9 ps), check-latch (worst hold +10.0 ps, mclk at FF), sim-scan,
 sim-reset and sim-occ. check-clock-tree passes by 0.9 ps here, against its one listed miss on
 1.1 (358.7 ps).
+
+
+Release 1.2: the layout of df68b70 from an empty build folder
+=============================================================
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit df68b70 with an empty build
+folder, at the flow's pinned thread counts (placement 4, backend 14). It ran without a stop, in
+6 hours 39 minutes: the flow to GDS 4 hours 25 minutes, the final timing reports 10 minutes, the
+views 15, the sign-off step 75 and our own checks 34. ``make`` ended with exit status 0. The
+sign-off step applied the release bars, so no separate ``--release`` run was needed, and the
+record check passed against runs/signoff.csv, which the run of the same layout had written
+(Sign-off of the fixed RTL's layout), so no ``--record`` run was needed either. The occ test's
+chain table matched the layout's chain description, and the lock check passed against the
+locked copy of the limits. Verdict::
+
+    SIGNOFF PASS doradito: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The build repeated the layout of that earlier run, whose stages from synthesis to the detailed
+route had also begun from an empty build folder, in an earlier session: the databases up to
+global route are the same byte for byte, and so are the routed, ECO and final databases, the
+final netlist, and the LEF, Liberty, SDC and chain description views. The GDS and the SPEF
+differ only in their date stamps: KLayout's layout comparison found the two GDS files' content
+identical, and the SPEF files differ in their ``*DATE`` line alone. Every sign-off figure is that
+run's, except the testbench's run time (21.6 s against 28.1 s). The SHA-256 prefixes, for the
+next comparison: 3_place.odb b9131903ca01, 4_cts.odb 51f70942f8b3, 5_1_grt.odb 2ea69e76fe49,
+5_route.odb bbf9f20f7e71, 6_eco.odb 47a405fc0001, final.odb 2735019314d0, final.v
+1d41da279106.
+
+=========== ======= ============================================================================
+Check       Result  What it said
+=========== ======= ============================================================================
+slack       pass    66 of 66; setup/func/SS and setup/capture/SS +13.3 ps,
+                    u_tag_pipe.rrip_ahead_reg to u_tag_pipe.u_miss_track.engine_pending[0][13]_reg/D;
+                    setup/shift/SS +3,584.6 ps (ahb_haddr[11] to u_ahb_regs.ahb_hrdata[27]_reg/D);
+                    hold/shift/FF +2.1 ps (scan_in[18] to u_dfi_path.dfi_wrdata[9]_reg/SI),
+                    hold/func/FF +4.4 ps; removal/shift/FF +5.1 ps (mclk_rst_n to
+                    u_mclk_local_rst.held_reg/RESETN)
+electrical  pass    19 of 19, worst slew u_dfi_path.g_read_ecc[0].u_encode.data[5]_reg/D
+                    0.2656 ns at SS (0.2522 ns at FF)
+record      pass    21 of 21 within 2% of runs/signoff.csv
+gatesim     pass    24 of 24
+ir          pass    VDD 2.28%, VSS 2.37%
+power       pass    148.6 mW at TT on the workload run
+clocks      pass    27 of 27, clock-pin slew at TT 48.6 ps
+goals       pass    500 lines per 1,000 cycles, 6 cycles from tag check to command, die
+                    53,313 um2
+mutants     pass    30 of 30, 19 of 20 in control logic (survivor 98, runs/mutants.rst)
+rtl         pass    916 of 916 outputs, 17,384 of 17,406 registers' next states proved; the
+                    other 22 (u_tag_pipe.evict_reserved and others) showed no difference in 64
+                    random runs of 20,000 cycles, which the check notes is not a full proof
+=========== ======= ============================================================================
+
+All other checks passed: lock, size, structure, placement, design, bench, equiv, coverage,
+crossings, macros, grid, lvs, drc, parasitics, corners, constrained, exceptions, sdc and
+routing. Setup paths that touch the register files and SRAMs are estimates, because the macros
+have typical timing views only. The flow's own final report gives uclk setup +90.5 ps at SS.
+
+Stage times and memory. "Largest process" is the resident size of the biggest process in the
+stage's time window, read every 20 seconds. The own checks' selftests ran beside this run in
+another clone (below), outside the global and detailed routes and the ECO stage, so in the
+other stages the figure may be theirs.
+
+=================== ========== =============== ===============================================
+Stage               Minutes    Largest process Notes
+=================== ========== =============== ===============================================
+synthesis           3.0        0.3 GB
+floorplan           0.4        0.3 GB
+global placement    11.9       1.4 GB
+placement, 3 modes  6.9        1.4 GB          repair, func and final placement sessions
+timing reports      1.5        1.4 GB          placement, three modes
+tree stage          27.6       2.7 GB          4_0_tree 1.1, 4_1_cts 22.1, capture and shift
+                                               repairs 4.4
+timing reports      5.3        2.7 GB          tree stage, three modes
+global route        16.1       3.8 GB          three sessions
+detailed route      58.6       36.1 GB
+ECO, func           89.8       35.3 GB         two rounds of 52.0 and 37.8 minutes, each routed
+                                               on its first attempt (31.0 and 28.3 minutes)
+ECO, capture        5.9        5.7 GB          nothing to repair, no route
+ECO, shift          36.4       34.9 GB         14 hold buffers, routed on the first attempt
+                                               (27.8 minutes)
+finish and GDS      1.1        5.9 GB
+final timing        10.4       5.9 GB          three modes
+views               15.2       3.5 GB          extraction, LEF, Liberty at SS, TT and FF, SDC
+                                               of each mode, chain description
+sign-off            74.7       11.5 GB         the checks' own tools ran as children
+own checks          33.7
+=================== ========== =============== ===============================================
+
+Our own checks in the same run, all passed: check-resets, check-final (85,096 cells, SLVT
+3,742 or 4.4%, utilization 0.635, 1,239 spares in 59 groups), check-clock-tree (mclk 349.0 ps at
+SS in func and 349.1 ps in capture against 350, skew 72.5 ps; uclk 223.4 ps and 45.9 ps),
+check-latch (worst hold +10.0 ps, mclk at FF), sim-scan (32 chains), sim-reset (both netlists)
+and sim-occ. The largest process of the whole run was 36.3 GB (the ECO stage's routes)::
+
+    check_clock_tree: mclk  func     SS      12120     22    276.5    349.0     72.5
+    check_clock_tree: uclk  func     SS       5002      8    177.5    223.4     45.9
+    check_clock_tree: mclk  capture  SS      12120     22    276.6    349.1     72.5
+    check_clock_tree: clean
+
+The own checks' selftests ran in the clone of the layout's earlier run (Sign-off of the fixed
+RTL's layout), whose final database, netlists and views are the ones that this run rebuilt:
+every damaged case failed as it should. check-final-selftest (slvt_swap, chain_cut, pin_east,
+spare_used, spare_group_removed, spare_channel_removed, spare_flop_root; 22 minutes),
+check-clock-tree-selftest (leaf_delay, no_parasitics), check-latch-selftest (latch_late,
+latch_early, latch_inverted; 24 minutes), spare-find-selftest (spare_find_kind,
+spare_find_outside, and a good request listed), sim-scan-selftest (chain_report, chain_link),
+sim-reset-selftest (unreset_flop), sim-occ-selftest (occ_latch, occ_count, occ_width) and
+check-resets-selftest (reset_no_rtl, reset_sync_async, reset_sync_between_edges,
+reset_pin_logic, reset_unknown_cell). The exit status of check-clock-tree-selftest was not
+kept, since the loop that started it was stopped while it ran; its log ends with both cases
+failing as they should.
+
+Not run with this release: the Murphi models (``make model``, outside ``make signoff``).
