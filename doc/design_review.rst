@@ -5,8 +5,9 @@ Design review
 The architecture plan was reviewed against the statement of work before design work began. Each
 finding below came with a failing case, and the plan and the specification now carry its fix.
 A second review of the plan added six cases (S1 to S6), and one more case (A1) came up while the
-specification was written. Two cases came from the routed layout: L1 has a decision rather than a fix and stays open,
-and L2 is fixed in the capture constraints. Three faults (R1 to R3) were found in the RTL after
+specification was written. Two cases came from the routed layout: L1 has a decision rather than
+a fix (the layout of release 1.2 meets its limit), and L2 is fixed in the capture
+constraints. Three faults (R1 to R3) were found in the RTL after
 release 1.1.
 
 The RTL is now written and carries every RTL fix below. The two Murphi models have been run, and
@@ -128,8 +129,8 @@ First review
        pulse count. The netlist pulse simulation (``make sim-occ``) has run on the routed
        netlist with extracted delays (and before that on the clock tree database), sweeping
        ``scan_en`` over the tclk high phase in 50 ps steps: pulse counts, edge spacing and the
-       return to tclk pass at every observed leaf, and the low phase between two pulses is 6 to
-       7 ps shorter than the functional clock's, over our 5 ps allowance (a listed miss).
+       return to tclk pass at every observed leaf. On the layout of release 1.2 each capture
+       pulse's high and low phases equal the functional clock's at the same leaf.
    * - R9
      - The DRAM read of a dirty victim line has an uncorrectable word, and the write-back goes
        out as good data. A fill with poison is written to DRAM with a fresh code, and a later
@@ -301,13 +302,14 @@ Found in the layout
        edge; on the east or west edge the chip would carry it about 145 um from the PHY and add
        to the DFI paths' PHY-to-register latency what the block saves, a cost that the block's
        port budgets, counted from its mean register arrival, cannot show. A layout with the pin
-       on the east edge read 305.8 ps, and was not taken. The check keeps the derate. The
-       insertion stays a listed miss; the integration notes tell the chip's clock tree to allow
-       for the measured insertion. A sixth tree structure, every clock net above the leaves
+       on the east edge read 305.8 ps, and was not taken. The check keeps the derate, and
+       the integration notes tell the chip's clock tree to allow for the measured insertion. A sixth tree structure, every clock net above the leaves
        on M6 and M7, read 353.4 ps against 353.3 ps on the first placement with spare cells,
        with more skew, and was not taken.
-     - Open. ``make check-clock-tree`` fails on this row alone; the slice specification (Clock
-       tree budget) and the clock tree runs give the figures.
+     - ``make check-clock-tree`` failed on this row alone in release 1.1 and passes in release
+       1.2: 349.0 ps at SS in func and 349.1 ps in capture, skew 72.5 ps, 0.9 ps inside the limit
+       with no traced cause for the change. The slice specification (Clock tree budget) and the
+       clock tree runs give the figures.
    * - L2
      - Each controller's root mux (AO22) takes its enable on A2 from a latch that is open while
        the fast clock is low, so the enable must change only after A1 has fallen and settle
@@ -320,7 +322,8 @@ Found in the layout
        mux enables). ``make check-latch`` reads the same margins and also fails an enable
        launched on the rising edge, which the data checks pass.
      - Passes on the release 1.1 layout: hold +10.6 ps at worst (uclk, FF), setup +346.4 ps;
-       sign-off's slack check reads the same figures. ``make check-latch-selftest`` fails on
+       sign-off's slack check reads the same figures. Passes on the release 1.2 layout: hold
+       +10.0 ps at worst (mclk, FF), setup +345.9 ps (uclk, SS). ``make check-latch-selftest`` fails on
        three damaged copies (late, early and inverted latch). No flow stage has timed the
        checks yet.
 

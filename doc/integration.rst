@@ -3,7 +3,7 @@ Doradito integration notes
 ==========================
 
 ``doradito`` is one flat hard block of 183.168 by 291.060 um in ASAP7. It contains 21 SRAM
-and register-file macros and 81,975 standard cells in the routed layout of release 1.1,
+and register-file macros and 85,096 standard cells in the routed layout of release 1.2,
 clock trees and hold buffers included. The mesh port sits on the north edge, the PHY port on
 the south edge, and the AHB-Lite register port and the test pins on the west edge. The east
 edge has no pins. Four clocks enter the block. Each port is registered at the boundary, so the
@@ -11,11 +11,11 @@ block has no combinational path from an input to an output.
 
 The ports and their protocols are specified in the interface specification, and the inside of
 the slice in the slice specification. Figures that depend on the layout name the run that made
-them. Release 1.1 is the layout of commit 58c6367, built by ``make signoff
+them. Release 1.2 is the layout of commit df68b70, built by ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean checkout with an empty build folder, which builds the views
-and runs ``signoff run`` under the release bars. The sign-off command passed (SIGNOFF PASS), and
-our own checks pass except one listed miss, the mclk insertion at SS (Insertion), so the block is
-not signed off. The views of this release come from that run's final database.
+and runs ``signoff run`` under the release bars. The sign-off command passed (SIGNOFF PASS) and
+every one of our own checks passed, so the block is signed off at this release. The views of
+this release come from that run's final database.
 
 
 Outline and pins
@@ -42,8 +42,8 @@ end caps.
      - (2.052, 2.160) um
      - margins of 38 sites east and west and 8 rows north and south
    * - Utilization
-     - 62.7% of the core
-     - standard cells and macros, release 1.1 (``make check-final``)
+     - 63.5% of the core
+     - standard cells and macros, release 1.2 (``make check-final``)
 
 The pins are placed by interface. Their counts follow from the port widths and do not change
 between layouts.
@@ -149,8 +149,8 @@ halved to 10.8 um because the register files along the north band dropped 3.1% a
 (run record "Power grid and IR drop"). The exact strap positions are in the LEF view.
 
 The block takes the whole of the specification's 3% static drop limit (about 21 mV) on each
-rail. The sign-off IR check of release 1.1 measured 2.28% on VDD and 2.37% on VSS,
-at the power of the mixed part of the workload run (147.75 mW in the same run). The check adds
+rail. The sign-off IR check of release 1.2 measured 2.28% on VDD and 2.37% on VSS,
+at the power of the mixed part of the workload run (148.63 mW in the same run). The check adds
 the specification's macro powers to each macro, 2.5 mW for a 256x128 macro, 1.0 mW for a
 64x64 register file and 0.8 mW for the 128x64 one. It feeds each net at its M9 pins as ideal
 sources, so any drop in the chip grid and in the vias that land on those pins comes on top and
@@ -230,7 +230,7 @@ The chip reads the insertion of each clock from the Liberty view of the layout i
 (``max_clock_tree_path`` and ``min_clock_tree_path`` on the clock pins). The minimum on
 ``mclk`` and ``uclk`` is that of the controller flops beside the pin, and not the earliest
 register of the tree (10 to 15 ps in the views of the layout of commit 3da1574). The routed
-layout of release 1.1 gave, over all register and macro clock pins below each controller
+layout of release 1.2 gave, over all register and macro clock pins below each controller
 (``make check-clock-tree``, extracted parasitics, with the 5% late derate):
 
 .. list-table::
@@ -246,37 +246,36 @@ layout of release 1.1 gave, over all register and macro clock pins below each co
    * - ``mclk``
      - func and capture
      - SS
-     - 295.3
-     - 358.7 (358.8 in capture)
-     - 63.4
+     - 276.5
+     - 349.0 (349.1 in capture)
+     - 72.5
    * - ``mclk``
      - func and capture
      - FF
-     - 205.0
-     - 252.4
-     - 47.4
+     - 192.9
+     - 248.9
+     - 56.0
    * - ``uclk``
      - func and capture
      - SS
-     - 181.8
-     - 232.9
-     - 51.1
+     - 177.5
+     - 223.4
+     - 45.9
    * - ``uclk``
      - func and capture
      - FF
-     - 120.6
-     - 161.3
-     - 40.7
+     - 120.1
+     - 150.7
+     - 30.6
 
 The slice specification allows 350 ps of insertion and 80 ps of skew per fast domain, read
-with the 5% late derate. mclk misses insertion at SS by 9 ps in this layout and meets skew;
-this is the block's one listed miss. Capture and func agree, since the pulses take the
-functional clock's own mux pin. Without the derate the latest mclk pin reads 341.6 ps at SS;
-that figure is information, not the verdict.
+with the 5% late derate. Both fast clocks meet both limits in this layout; mclk has 1.0 ps of
+insertion to spare at SS in func (0.9 ps in capture), and release 1.1 missed that limit by 9 ps.
+Capture and func agree, since the pulses take the functional clock's own mux pin.
 
 The chip's clock tree must allow for the measured insertion, not for the 350 ps of the slice
-specification: from the ``mclk`` pin the block's latest register is clocked 358.7 ps later at SS
-and 252.4 ps later at FF (table above). Balance the PHY's clock and the chip's registers that
+specification: from the ``mclk`` pin the block's latest register is clocked 349.0 ps later at SS
+and 248.9 ps later at FF (table above). Balance the PHY's clock and the chip's registers that
 talk to the block with the clock tree paths of the Liberty views, which the chip's timing reads
 on the clock pins.
 
@@ -408,8 +407,8 @@ Scan chains
 
 There are 32 chains, ``scan_in[i]`` to ``scan_out[i]``, and none crosses a clock domain. Each
 scan flop is an SDFH, which shifts through its QN output, so each stage inverts. The lengths
-below are those of release 1.1, whose chain description equals that of 2db7e0e, from which
-commit 913116b regenerated the occ test's chain table.
+below are those of release 1.2, whose chain description equals that of the layout from which
+commit 607e34e regenerated the occ test's chain table.
 
 .. list-table::
    :header-rows: 1
@@ -424,23 +423,23 @@ commit 913116b regenerated the occ test's chain table.
    * - mclk
      - 0 to 21
      - 22
-     - 534 or 535
-     - 11,752
+     - 538 or 539
+     - 11,838
      - mclk pulses
    * - uclk
      - 22 to 30
      - 9
-     - 540 or 541
-     - 4,868
+     - 541 or 542
+     - 4,870
      - uclk pulses
    * - hclk
      - 31
      - 1
-     - 401
-     - 401
+     - 402
+     - 402
      - tclk at T0 and T1
 
-The longest chain shifts in 541 tclk cycles, 5.41 us at 100 MHz. The synchronizers, the
+The longest chain shifts in 542 tclk cycles, 5.42 us at 100 MHz. The synchronizers, the
 reset synchronizers and the controllers' flops have asynchronous resets and stay out of the
 chains. The spare flops (Spare cells) are SDFH too, but they are on no chain: SI, SE and D are
 tied low and QN is open.
@@ -456,14 +455,14 @@ flops in order from ``scan_in``:
 
    * - Line
      - Fields
-     - Example (release 1.1)
+     - Example (release 1.2)
    * - ``chain``
      - index, scan_in port, scan_out port, domain, flops, 1 when ``scan_out`` returns
        ``scan_in`` inverted
-     - ``chain 0 scan_in[0] scan_out[0] mclk 534 0``
+     - ``chain 0 scan_in[0] scan_out[0] mclk 538 0``
    * - ``flop``
      - position from ``scan_in``, instance, 1 when the flop holds the ``scan_in`` value inverted
-     - ``flop 519 u_bank_sched.entry_bank[9][3]_reg 0``
+     - ``flop 519 u_bank_sched.g_age_row[3].g_age_col[6].g_pair.i_older_reg 0``
 
 The flop order is set in the layout (stitched by location, then grouped by clock tap after the
 tree), so it changes with each layout. Patterns must be generated from the
@@ -675,7 +674,7 @@ Spare cells, gives the grid).
      - 14
      - 14
      - 42
-     - mclk
+     - mclk 39, hclk 3
    * - North band
      - 15
      - 75
@@ -686,7 +685,7 @@ Spare cells, gives the grid).
      - 15
      - 15
      - 45
-     - mclk 21, uclk 24
+     - mclk 12, uclk 33
    * - West channel
      - 5
      - 25
@@ -697,7 +696,7 @@ Spare cells, gives the grid).
      - 5
      - 5
      - 15
-     - mclk 12, hclk 3
+     - mclk 15
    * - Center column
      - 20
      - 100
@@ -719,7 +718,7 @@ Spare cells, gives the grid).
      - 5
      - 5
      - 15
-     - mclk
+     - mclk 12, uclk 3
    * - Total
      - 59
      - 295
@@ -730,15 +729,14 @@ Spare cells, gives the grid).
      - 59
      - 59
      - 177
-     - mclk 150, uclk 24, hclk 3
+     - mclk 138, uclk 36, hclk 3
 
-The figures come from the global route database (``5_1_grt.odb``) built from commit ed53d77.
-There the 177 spare flops hang on 65 leaf nets, which clock 734 other registers (the largest
-has 21 clock pins, 6 of them spares), the spares are 1.49% of the 83,133 cells, and the
-farthest logic cell is 20.5 um from a group. No layout with spares has been through detailed
-routing yet, so no figure here is of a routed layout. The counts by kind follow from the group and do not change with the layout. The
-flops' domains can, because each group takes the domain of the nearest register without a
-clock gate.
+In the final database of release 1.2 the 177 spare flops hang on 75 leaf nets with 891 other
+clock pins (the largest leaf has 19 clock pins, 5 of them spares), as an OpenROAD query of that
+database outside the flow read them with the flops' domains, and ``make check-final`` gives the
+spares as 1.46% of the 85,096 cells, with the farthest logic cell 20.3 um from a group. The counts by kind follow from the group and do not change with
+the layout. The flops' domains can, because each group takes the domain of the nearest
+register without a clock gate.
 
 Every spare instance is named ``spare_<region>_<group>_<kind>_<n>``, for example
 ``spare_center_07_nand2_1``. The group's tie cell is ``spare_center_07_tie`` and its tie net
@@ -818,9 +816,10 @@ What the views do not model
   parasitics as TT.
 * The kit has no layout for its macros, so the 21 macros are empty cells in the GDS. The kit
   has no antenna rules either, so the antenna check of sign-off does not apply.
-* From commit ecae7bc the enable latch of each clock controller settles about 40 ps after the
-  fast clock falls at the slow corner, and no mode of release 1.1 times that margin. It holds
-  because the controller's cells stand together at the clock pin.
-* In release 1.1 the mclk tree misses insertion at SS (358.7 ps against 350), the one listed
-  miss. Setup, hold, recovery, removal, slews and loads meet in all three modes at every
-  corner (setup +3.6 ps at SS, hold +1.4 ps at FF, worst slew 0.2992 ns).
+* The enable latch of each clock controller is timed in capture only, by data checks on its
+  root mux (Clock roots). In release 1.2 its worst margins are +10.0 ps hold (mclk, FF) and
+  +345.9 ps setup (uclk, SS) (``make check-latch``). The Liberty abstract, written from func,
+  does not carry these checks.
+* In release 1.2 setup, hold, recovery, removal, slews and loads meet in all three modes at
+  every corner (setup +13.3 ps at SS, hold +2.1 ps at FF, worst slew 0.2656 ns), and the clock
+  trees meet skew and insertion (Insertion).

@@ -938,8 +938,12 @@ So the tree misses 350 ps by 9 ps, while the skew (63.6 ps at SS, 47.5 ps at FF)
 Ten cells stand between the pin and every register, and the trunk alone takes a quarter of the
 insertion: from the pin at the middle of the south edge it needs three buffers and 138 um of wire
 (89 ps) to reach the middle of the sinks. Five tree structures have been built and routed on
-this pin (Clock tree runs), and the best reads 358.7 ps at the slow corner with the 5% late
-derate (release 1.1, the layout of commit 58c6367). The insertion therefore stays a listed miss.
+this pin (Clock tree runs), and the best of them reads 358.7 ps at the slow corner with the 5%
+late derate (release 1.1, the layout of commit 58c6367). The layout of release 1.2 (commit
+df68b70), with the same tree structure and the fixed RTL, spare cells and the scan_en tree,
+reads 349.0 ps in func and 349.1 ps in capture, with 72.5 ps of skew, so it meets the limit by
+0.9 ps. No cause of the 9.7 ps between the two layouts has been traced, and with that little to
+spare a later layout can miss the limit again.
 
 Moving the pin was examined and is not taken. A layout built with only the mclk pin moved to
 the middle of the east edge and routed in detail (Clock tree runs) reads the latest mclk pin
@@ -1554,11 +1558,11 @@ No logic cell may stand farther than 30 um from the middle of a group, so that t
 fix stay short. A group at the middle of a grid cell is at most half the cell's diagonal from
 any point in it: 19.2 um in the south band, 20.3 um in the north band, 18.6 um in the channels
 and 13.0 um in the center column. That leaves room for the groups moved off the register files
-and for legalization. In the global route database (``5_1_grt.odb``) built from commit
-ed53d77 the farthest logic cell was 20.5 um from a group.
+and for legalization. In the routed layout of release 1.2 the farthest logic cell is 20.3 um
+from a group.
 
-The 59 groups hold 1,239 spare cells and 59 tie cells, 1.5% of the 82,000 cells of the routed
-layout. The die outline is unchanged.
+The 59 groups hold 1,239 spare cells and 59 tie cells; the spare cells are 1.46% of the 85,096
+cells of the routed layout of release 1.2. The die outline is unchanged.
 
 Each logic spare has its inputs on the tie net of its group and its output open, and it is
 dont_touch, as are the tie cell and the tie net. No repair can then resize, buffer or remove a
